@@ -1,0 +1,344 @@
+Volume assembler specification
+==============================
+
+The volume assembler takes the log-compressed frames of an IVUS pullback and
+renders evenly spaced 512x512 cross-section slices between each pair of
+adjacent frames, one voxel per core clock. It is one flat hardened block,
+``volume_assembler``, in IHP SG13G2. Twelve RM_IHPSG13_1P_1024x64_c2_bm_bist
+macros hold three frames (the plane ring) and two
+RM_IHPSG13_1P_256x16_c2_bm_bist macros hold the angular profiles of the drift
+estimator. The chip carries one instance.
+
+The frame geometry follows the reference IVUS back end (*Implementation of a
+backend system for real-time intravascular ultrasound imaging*, sections 2.4
+and 2.6): every line holds 8-bit log-compressed samples along one angle, and a
+pixel is interpolated from the two lines that bracket it. Upstream logic
+reduces each frame to 256 lines of 128 samples before it reaches this block.
+
+Ports and registers are specified in ``interface.rst``. The reference model
+(``model/volume_model.py``) follows this document bit for bit.
+
+Throughput
+----------
+
+- A slice is 512 x 512 = 262,144 voxels. At one voxel a cycle it takes
+  2.62 ms at 100 MHz.
+- A frame pair at 60 fps lasts 100 MHz / 60 = 1,666,667 cycles. Four slices
+  take 1,048,576 cycles, which is 63% of that.
+- A frame is 32,768 samples, or 8,192 input beats of four samples.
+- Output voxels are packed four to a 32-bit beat, so the output stream is busy
+  one cycle in four when it is never stalled.
+
+The testbench reports ``FIGURE slice_cycles N``, the cycles from the first to
+the last output beat of one slice with ``voxel_tready`` held high. The limit
+is 264,000. The ideal figure is 65,535 x 4 = 262,140.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - line writer
+     - ``line_writer``
+     - accepts beats, checks frame and line order, assembles 64-bit bank
+       words, writes the fill plane, sums each line into the profile
+   * - plane ring
+     - ``plane_ring``
+     - twelve macros as three planes of four banks, with the address
+       registers and the bank select beside every macro
+   * - drift estimator
+     - ``drift_estimator``
+     - correlates the new profile with the previous one over +/-16 lines,
+       picks the peak
+   * - coordinate generator
+     - ``coordinate_generator``
+     - raster count, octant fold, CORDIC vectoring, unfold, rotation per
+       plane, bank addresses and fractions
+   * - interpolator
+     - ``interpolator``
+     - bank and plane crossbar, bilinear within each plane, blend between
+       planes
+   * - voxel output
+     - ``voxel_output``
+     - packs four voxels a beat, output FIFO, AXI4-Stream
+   * - slice sequencer
+     - ``slice_sequencer``
+     - plane roles, rotation offsets, slice positions and weights
+   * - register file
+     - ``register_file``
+     - AHB-Lite registers, configuration and status transfer between clocks
+   * - pass-through
+     - ``pass_through``
+     - two register stages on the 72-bit line stream
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_1024x64``,
+``sram_256x16``, ``clock_gate``, ``sync_bit`` and ``reset_sync``. Sizes that
+several units share (``LANES`` among them) are in ``volume_assembler_pkg``.
+
+Frames and the line writer
+--------------------------
+
+A frame is 8,192 beats. Beat ``i`` of a frame carries line ``i / 32`` and
+samples ``4 (i mod 32)`` to ``4 (i mod 32) + 3``, the lowest sample in bits
+7:0. A frame is accepted when its first beat has ``line_in_frame_start`` set,
+no later beat has it set, and every beat's ``line_in_line`` equals ``i / 32``.
+The frame's pullback position is ``line_in_position`` on its first beat, and
+is ignored on the others.
+
+- A beat with ``line_in_frame_start`` set always starts a new frame. A frame
+  that was still in progress is cut short and counted as rejected.
+- A frame with a wrong line number is still consumed to its 8,192nd beat (or
+  to the next frame start) and then counted as rejected.
+- A beat outside any frame is dropped and not counted.
+- A rejected frame leaves no trace: the fill plane stays the fill plane, its
+  profile is not correlated, and the next frame overwrites both.
+
+The writer collects 16 samples of a line (four beats) and writes two 64-bit
+words into the fill plane in one cycle: the eight even samples into bank
+``{line[0], 0}`` and the eight odd samples into bank ``{line[0], 1}``.
+
+The profile of a frame is the sum of the 128 samples of each line (15 bits,
+held as a 16-bit word). The writer writes line ``l``'s sum to profile address
+``l`` once the line's last beat has been accepted.
+
+``line_in_ready`` is low during a core reset and while a complete accepted
+frame waits for its plane to join the rendered pair. It rises in the cycle
+after the rotation (below) frees the next fill plane.
+
+Memories and the bank scheme
+----------------------------
+
+A plane holds one frame: 256 lines x 128 samples x 8 bits is four 1024x64
+macros.
+
+- Bank = ``{line[0], sample[0]}``, so the four samples around a voxel,
+  (l, s), (l, s+1), (l+1, s) and (l+1, s+1), always lie in four different
+  banks. Line l+1 wraps from 255 to 0.
+- Word address = ``{line[7:1], sample[6:4]}``, and the sample sits in lane
+  ``sample[3:1]`` (bits ``8 lane + 7`` to ``8 lane``) of the 64-bit word.
+- Each bank gets its own address every cycle, since s+1 can carry into the
+  next word.
+- Writes are whole words. ``A_BM`` is tied high, the BIST pins are tied off,
+  and ``A_DLY`` is tied to 1.
+- Sample 128 and beyond reads as zero: a carry of s+1 out of sample 127
+  clears that bank's lane select and never wraps to sample 0.
+
+The two 256x16 profile macros hold the profiles of the previous and the
+current accepted frame, and swap roles when a frame is accepted.
+
+Plane roles and rotation
+------------------------
+
+Two planes, A (older) and B (newer), are read while the third (F) fills.
+Frames are counted from the core reset. After reset the fill plane is plane 0,
+no plane is held, and nothing renders.
+
+When a frame is accepted, its plane becomes pending. The pair rotates when a
+plane is pending and the current pair has finished its slices (or renders
+none): the pair becomes (B, pending) and the old A becomes the fill plane.
+Rotation frees ``line_in_ready`` again. Until two frames are held, a rotation
+renders nothing, so no unwritten plane or profile is ever read.
+
+The pair is finished when the last voxel of its last slice has been read from
+the macros. The old A plane is written only after that.
+
+Drift estimator
+---------------
+
+Let ``P`` be the profile of the newly accepted frame and ``Q`` that of the
+previous accepted frame. For every lag ``k`` from -16 to +16 the estimator
+computes
+
+``C(k) = sum over l = 0..255 of P[l] x Q[(l + k) mod 256]``
+
+exactly (38 bits). The peak lag is the ``k`` with the largest ``C(k)``. Equal
+maxima select the lag nearest zero, and the negative one of two equally near
+lags, so a flat or all-zero profile gives lag 0.
+
+Each plane keeps an 8-bit rotation offset and a valid flag. The first frame
+after a core reset takes offset 0 at once, without a correlation. For every
+later accepted frame the offset is ``(previous offset - peak lag) mod 256``,
+where the previous offset is that of the last accepted frame; the plane's
+flag is set when the estimate lands. A frame whose content is the previous
+frame turned so that ``P[l] = Q[(l + 5) mod 256]`` gives lag +5.
+
+The estimator reads ``Q`` once, in line order, and keeps a 33-entry window
+of ``P`` and one accumulator per lag. It takes ``LANES`` products each cycle
+in (line, lag) order, so the estimate lands about ``8,448 / LANES`` cycles
+after the frame's last beat. The next frame's profile overwrites ``Q`` one
+word per line (at most one word in 32 cycles) behind the estimator, which
+stays ahead. When the writer and the estimator want the same profile macro in
+one cycle, the write goes first and the read waits a cycle.
+
+Bound for the testbench: the first beat of a pair's first slice leaves
+within ``ceil(8448 / LANES) + 400`` cycles of the last beat of the pair's
+newer frame, when that frame completes a pair that is free to render and the
+output is not stalled.
+
+Slice sequencing
+----------------
+
+Configuration reaches the core as a snapshot of ``origin``, ``pitch`` and a
+4-bit ``restart`` count (``interface.rst``). The core applies the latest
+snapshot it has received at each rotation, before the pair's first slice, so
+one pair never mixes two settings. A ``pitch`` of 0 means rendering is off.
+
+The sequencer keeps one next-slice position ``next``, which only advances,
+and a flag ``started``. Positions are 16-bit and compared modulo 2^16, which
+holds for steps under 32,768. ``signed(d)`` below reads ``d mod 2^16`` as a
+16-bit two's-complement number. At each rotation, with ``zA`` and ``zB`` the
+positions of the A and B frames:
+
+1. If fewer than two frames are held, nothing renders.
+2. If the applied ``restart`` differs from the one applied at the previous
+   rotation, ``started`` is cleared and nothing renders in this pair. The
+   next pair then starts afresh from its A frame, which is this pair's B.
+3. If ``pitch`` is 0, ``started`` is cleared and nothing renders.
+4. If ``signed(zB - zA) <= 0``, nothing renders and the status flag
+   ``empty_pair`` is set.
+5. Otherwise let ``ref = next`` if ``started``, else ``origin``. If
+   ``d = signed(zA - ref) > 0``, ``next = zA + ((pitch - (d mod pitch)) mod
+   pitch)``, the first grid position at or after ``zA``; else
+   ``next = ref``. ``started`` is set.
+6. While ``(next - zA) mod 2^16 < zB - zA``, a slice is rendered at
+   ``z = next`` and ``next`` advances by ``pitch``.
+
+The first slice of a pair starts only once plane B's offset is valid. A
+slice's weight is ``w = floor(256 (z - zA) / (zB - zA))`` (0 to 255), from a
+sequential divider before the slice starts. Between slices the output may be
+idle for a few tens of cycles.
+
+Voxel computation
+-----------------
+
+Every step is integer arithmetic. ``>>`` is an arithmetic shift (floor).
+
+Raster and fold. Voxel (x, y), x and y from 0 to 511, has ``u = 2x - 511``
+and ``v = 511 - 2y`` (odd, half-voxel units, v up). ``swap = |v| > |u|``,
+``a = max(|u|, |v|)`` and ``b = min(|u|, |v|)``.
+
+CORDIC vectoring, 12 iterations. ``X = 8a``, ``Y = 8b``, ``Z = 0``. For
+``i`` from 0 to 11: if ``Y >= 0`` then ``X, Y, Z = X + (Y >> i),
+Y - (X >> i), Z + T[i]``, else ``X - (Y >> i), Y + (X >> i), Z - T[i]``,
+where every right-hand side uses the old X and Y and
+
+``T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5``
+
+(``atan(2^-i)`` in units of 1/65,536 of a turn). Then
+
+- octant angle ``phi = min(max((Z + 8) >> 4, 0), 512)``, in 1/16 line,
+- radius ``r = (X x 19898 + 32768) >> 16``, in 1/16 sample. The constant is
+  ``2^16 x 0.5 / K`` with the CORDIC gain K = 1.64676, so it takes the gain
+  and the scale of 4 half-voxels to a sample.
+
+Unfold, in 1/16 line (4,096 to the turn, counter-clockwise from +u):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quadrant
+     - not swapped
+     - swapped
+   * - u > 0, v > 0
+     - phi
+     - 1024 - phi
+   * - u < 0, v > 0
+     - 2048 - phi
+     - 1024 + phi
+   * - u < 0, v < 0
+     - 2048 + phi
+     - 3072 - phi
+   * - u > 0, v < 0
+     - 4096 - phi
+     - 3072 + phi
+
+The result ``theta`` is taken modulo 4,096.
+
+Rotation and addresses, for each plane P of the pair with offset ``o``:
+``lambda = (theta + 16 o) mod 4096``, line ``l = lambda >> 4``, line fraction
+``fl = lambda & 15``, sample ``s = r >> 4``, sample fraction ``fs = r & 15``.
+
+Samples. ``S(l, s)`` is plane P's sample, or 0 when ``s >= 128``.
+``v00 = S(l, s)``, ``v01 = S(l, s + 1)``, ``v10 = S(l', s)``,
+``v11 = S(l', s + 1)`` with ``l' = (l + 1) mod 256``.
+
+Bilinear within a plane:
+
+- ``a0 = v00 (16 - fs) + v01 fs`` and ``a1 = v10 (16 - fs) + v11 fs``,
+- ``p = a0 (16 - fl) + a1 fl`` (0 to 65,280).
+
+Blend between planes: ``voxel = (pA (256 - w) + pB w + 32768) >> 16``.
+
+Output
+------
+
+A slice is 65,536 beats in raster order: beat ``k = 128 y + j`` holds the
+voxels ``x = 4j`` to ``4j + 3`` of row ``y``, the lowest x in bits 7:0.
+``voxel_tlast`` marks beat 65,535, ``voxel_tuser[15:0]`` carries the slice
+position on every beat, and ``voxel_tuser[16]`` marks beat 0. The raster
+counter issues a voxel only when the output FIFO has room for every voxel in
+flight, so no stage between the macros and the FIFO ever stalls.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - uncertainty (hold, setup)
+   * - core
+     - ``core_clk``
+     - 10.0 ns
+     - 40 ns
+     - 0.05 ns, 0.3 ns
+   * - fabric
+     - ``fabric_clk``
+     - 15.15 ns
+     - 40 ns
+     - 0.05 ns, 0.45 ns
+
+The two clocks are asynchronous. Both resets are active low and asserted
+asynchronously.
+
+- ``core_rst_n`` is released through a two-stage synchronizer. A core reset
+  alone empties the core: no plane is held, frames are counted afresh, every
+  offset is invalid, ``started`` is cleared, the output FIFO is emptied and a
+  slice in flight ends without ``voxel_tlast``. ``line_in_ready`` and
+  ``voxel_tvalid`` are low from the reset's assertion until the cycle after
+  the synchronized release. The fabric registers keep their values, status
+  reads return the last status transferred, and after the reset the core
+  takes the fabric's latest committed settings within a few fabric cycles,
+  always before its first rotation.
+- ``fabric_rst_n`` is the AHB reset, which the system releases synchronously
+  to ``fabric_clk``, so the fabric domain has no synchronizer. A fabric reset
+  alone returns every register to its reset value, which commits rendering off
+  (``pitch`` 0) to the core. The core applies it at its next rotation, and
+  slices already under way finish. An access in the first cycle after the
+  release is taken.
+- The pass-through registers have no reset, so neither reset interrupts the
+  stream or its two-cycle latency.
+- No port accepts a transfer while the logic behind it is in reset.
+
+Configuration and status cross by request and acknowledge, with toggling
+request and acknowledge bits each passed through a two-stage ``sync_bit``.
+A commit copies the configuration group at once into committed registers,
+which reset to rendering off. A transfer register, with no reset, is loaded
+from them only when no request is open, and holds still while one is open. A
+new request is opened whenever none is, so the core converges on the latest
+commit. An AHB access never waits on the core domain. Status crosses the same
+way in the other direction.
+
+Every register is a scan flop. Clock gates are sg13g2_slgcp_1 with the test
+enable on ``scan_en``. There are eight chains, seven on ``core_clk`` and one
+on ``fabric_clk``, on ``scan_in[7:0]`` and ``scan_out[7:0]``, and
+``scan_mode`` makes the core reset synchronizer transparent so that the
+tester drives every reset directly. The scan ports stand in the RTL with the
+outputs tied low until stitching.
