@@ -260,7 +260,7 @@ transfer after a write to the same register returns the written value.
      - ``DRIFT``
      - RO
      - 7:0 offset of the newest estimated plane, 13:8 last peak lag (two's
-       complement), 31:16 estimates since the core reset
+       complement), 31:16 correlations completed since the core reset (the first frame counts none)
      - 0
    * - 0x28
      - ``SLICES``

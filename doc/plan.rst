@@ -207,6 +207,19 @@ positions of the A and B frames:
 6. While ``(next - zA) mod 2^16 < zB - zA``, a slice is rendered at
    ``z = next`` and ``next`` advances by ``pitch``.
 
+Notes on these steps:
+
+- The applied ``restart`` is recorded at every rotation, also while fewer
+  than two frames are held, so a restart committed before the second frame
+  after a core reset has no effect.
+- An empty pair (step 4) leaves ``next`` and ``started`` unchanged. A pair
+  stopped by step 2 or 3 does not set ``empty_pair``.
+- A commit without a restart keeps the running grid, so a new ``origin``
+  takes effect once ``started`` has been cleared (by pitch 0, a restart or a
+  core reset).
+- A ``pitch`` of 32,768 or more is outside the range for which the steps
+  hold.
+
 The first slice of a pair starts only once plane B's offset is valid. A
 slice's weight is ``w = floor(256 (z - zA) / (zB - zA))`` (0 to 255), from a
 sequential divider before the slice starts. Between slices the output may be

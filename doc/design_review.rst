@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan later added
+the cases D1 to D3. Each row gives the failing case, its severity, the fix
+now in ``plan.rst`` (or the reason for none) and the test or run that covers
+it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 60 fps the previous pair is done when frame n ends, so the pair
+       rotates at once, but frame n's drift estimate lands about 1,000
+       cycles later. The first rows of the pair's slices would use a stale
+       offset for plane B.
+     - serious
+     - Each plane keeps its own offset with a valid flag. A pair's first
+       slice starts only once plane B's offset is valid.
+     - bench ``workload`` (every voxel of the first slice of a turned pair
+       against the model)
+   * - R2
+     - Software writes origin, then pitch. A handshake that waits for a
+       frame boundary either stalls the AHB for a frame or changes held
+       data under an open request, and a setting taken mid-pair mixes two
+       settings in one pair.
+     - serious
+     - Commit copies the group into committed registers. A continuous
+       transfer sends held data that never changes under an open request.
+       The core applies a snapshot only at a pair rotation. AHB never
+       waits.
+     - bench ``power_up``, ``registers``, ``fabric_reset``
+   * - R3
+     - Correlating one line per step takes ceil(33 / LANES) x 256 cycles,
+       which is 21% late at 8 lanes and 45% late at 16.
+     - moderate
+     - ``LANES`` products a cycle in (line, lag) order, with 33 lag
+       accumulators and a 33-entry window.
+     - bench ``workload`` (first beat within ceil(8448 / LANES) + 400
+       cycles of the frame's last beat)
+   * - R4
+     - A voxel at radius 127.5 reads s+1 = 128, whose word address wraps to
+       sample 0, the bright ring-down echo, so the image edge gets a ring of
+       ring-down.
+     - moderate
+     - Sample 128 and beyond reads as zero. The carry out of sample 127
+       clears that lane select.
+     - bench ``workload`` (frames with a bright sample 0, whole slice
+       against the model)
+   * - R5
+     - With a synchronizer on the fabric reset, a write in the first cycle
+       after release ends OKAY and is lost. A core reset that also clears
+       the pass-through drops beats and breaks the two-cycle latency.
+     - serious
+     - ``fabric_rst_n`` is released synchronously by the system and has no
+       synchronizer. The pass-through registers have no reset.
+     - bench ``fabric_reset``, ``core_reset`` and the pass-through checker
+       in every run
+   * - R6
+     - After a core reset, slices would blend a plane that was never
+       written, and the first frame would be correlated against an
+       unwritten profile, which spoils the running offset for good.
+     - serious
+     - Frames are counted from reset. The first frame takes offset 0
+       without a correlation. Nothing renders until two frames are held.
+     - bench ``core_reset``, ``power_up``
+   * - R7
+     - Pitch 0 loops for ever. Positions 100, 200, 150, 250 would render
+       slices twice. A wrap from 65,500 to 20 would lose every slice
+       between.
+     - serious
+     - One next-slice position that only advances, compared modulo 2^16.
+       Pitch 0 is off. A pair with zB at or before zA renders nothing and
+       sets a flag. The slice position is on ``voxel_tuser``.
+     - bench ``sequence``, ``wrap``
+   * - R8
+     - The two profile macros sit outside the macro rows, where a grid that
+       only covers the rows would leave their Metal4 supply pins open.
+     - serious
+     - A Metal5 macro grid over every SRAM instance, found by query.
+     - CI flow (fails on an unconnected supply)
+   * - R9
+     - At 18,000 cells a 52% core at 1.6:1 is narrower than a macro row
+       with its gaps.
+     - moderate
+     - The macro row sets the least width and the height follows from 52%,
+       so the aspect may rise a little above 1.6.
+     - CI floorplan check (utilization and outline)
+   * - R10
+     - A capture flop at the macro's centre puts up to 381 um of wire
+       (65 fF) on an A_DOUT pin, whose limit is 64 fF, and a repair buffer
+       would be a third gate level in a 1.7 ns path.
+     - moderate
+     - The first AND-OR-invert level of the bank select sits at the pins.
+     - placed timing report of the bank-select path (``runs/``)
+   * - R11
+     - The locked cell limit of 60,000 is twice the planned 30,000, so a
+       netlist of 90,000 cells would pass the size check.
+     - moderate
+     - None in the limits, which are locked. The planned size is held by
+       setting ``LANES`` at the first synthesis and recording each count.
+     - ``runs/`` synthesis records
+   * - D1
+     - The transfer register has no reset, so before the first commit the
+       core could apply random settings, and a commit made while a request
+       is open could be dropped or mixed with later writes.
+     - serious
+     - A commit is copied at once into committed registers that reset to
+       rendering off. The unreset transfer register loads from them only
+       when no request is open.
+     - bench ``power_up``
+   * - D2
+     - A second pullback that starts below the first one's last position
+       renders nothing, or renders slices between unrelated frames.
+     - serious
+     - A restart count travels with the snapshot. The pair that applies a
+       new count renders nothing, and the next pair starts afresh from its
+       A frame.
+     - bench ``restart``
+   * - D3
+     - A blank or flat frame gives 33 equal correlation sums. A search that
+       keeps the first maximum returns lag -16 and turns the rest of the
+       volume by 45 degrees.
+     - serious
+     - Equal maxima select the lag nearest zero, and the negative of two
+       equally near.
+     - bench ``flat``; model self-test

@@ -1,0 +1,176 @@
+import pathlib
+import sys
+
+import numpy as np
+
+import volume_model as vm
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+
+TURN = 5
+POSITION_A = 1000
+POSITION_B = 1100
+ORIGIN = 30
+PITCH = 100
+
+
+# FRAME CONTENT
+
+def make_frame_a():
+    rng = np.random.default_rng(20240)
+    sample = np.arange(vm.SAMPLES)
+    frame = np.zeros((vm.LINES, vm.SAMPLES))
+
+    # tissue falling off with depth, uneven from line to line, dark lumen
+    line_gain = rng.uniform(0.5, 1.5, (vm.LINES, 1))
+    frame[:] = line_gain * (40 + 50 * np.exp(-sample / 70.0))
+    frame[:, 1:14] = 6
+
+    # wedges of unequal width and depth
+    frame[18:27, 16:110] = 205
+    frame[88:92, 30:95] = 185
+    frame[197:212, 40:88] = 160
+
+    # calcified arc with its acoustic shadow
+    frame[136:184, 52:66] = 235
+    frame[136:184, 66:] = 12
+
+    frame += rng.integers(0, 48, frame.shape)
+    frame = np.clip(frame, 0, 255).astype(np.uint8)
+    frame[:, 0] = 255
+    return frame
+
+
+def make_frame_b(frame_a):
+    rng = np.random.default_rng(20241)
+    frame = np.roll(frame_a, -TURN, axis=0).astype(np.int64)
+
+    # brighter with depth, fresh texture in the low bits
+    gain = 1.0 + 0.25 * np.arange(vm.SAMPLES) / (vm.SAMPLES - 1)
+    frame = np.clip(np.floor(frame * gain), 0, 255).astype(np.int64)
+    frame = (frame & ~7) | rng.integers(0, 8, frame.shape)
+    frame[:, 0] = 255
+    return frame.astype(np.uint8)
+
+
+# OUTPUT
+
+def write_hex(name, words):
+    text = ''.join('%08x\n' % word for word in words)
+    (CASES / name).write_text(text)
+
+
+def scenario_lines(name, events):
+    lines = []
+    for index, rotation in enumerate(vm.sequence_slices(events)):
+        pair = ' '.join(str(z) for z in rotation['pair'])
+        slices = ' '.join('%d/%d' % (z, weight) for z, weight in rotation['slices']) or '-'
+        empty = ' empty_pair' if rotation['empty_pair'] else ''
+        lines.append('%s rotation %d pair %s slices %s%s' % (name, index, pair, slices, empty))
+    return lines
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+
+    # frames and drift
+    frame_a = make_frame_a()
+    frame_b = make_frame_b(frame_a)
+
+    profile_a = vm.profile(frame_a)
+    profile_b = vm.profile(frame_b)
+    scores = vm.correlation(profile_b, profile_a)
+    lag = vm.peak_lag(profile_b, profile_a)
+    runner_up = max(score for k, score in scores.items() if k != lag)
+    print('peak lag %+d, C(peak) %d, next best %d' % (lag, scores[lag], runner_up))
+    if lag != TURN:
+        sys.exit('frame B gives lag %d, expected %d' % (lag, TURN))
+
+    offsets, _ = vm.frame_offsets([profile_a, profile_b])
+    offset_a, offset_b = offsets
+
+    # slice of the pair
+    rotations = vm.sequence_slices([('commit', ORIGIN, PITCH, False),
+                                    ('frame', POSITION_A), ('frame', POSITION_B)])
+    (z, weight), = rotations[-1]['slices']
+    voxels = vm.render_slice(frame_a, frame_b, offset_a, offset_b, weight)
+    only_a = vm.render_slice(frame_a, frame_a, offset_a, offset_a, 0)
+    only_b = vm.render_slice(frame_b, frame_b, offset_b, offset_b, 0)
+    print('slice z %d weight %d, voxels differing from A only %d, from B only %d'
+          % (z, weight, (voxels != only_a).sum(), (voxels != only_b).sum()))
+    if (voxels == only_a).all() or (voxels == only_b).all():
+        sys.exit('the blend equals one of the frames')
+
+    write_hex('frame_a.hex', vm.frame_beats(frame_a))
+    write_hex('frame_b.hex', vm.frame_beats(frame_b))
+    write_hex('slice_ab.hex', vm.slice_beats(voxels))
+
+    # spot voxels
+    theta, radius = vm.polar(*vm.raster())
+    spots = [(255, 255), (256, 256), (0, 0), (511, 511), (511, 255), (0, 256), (255, 0), (256, 511)]
+    wedge = np.argwhere((radius >> 4 > 40) & (radius >> 4 < 80)
+                        & ((theta + 16 * offset_a) % 4096 >> 4 == 22))
+    spots.append(tuple(int(value) for value in wedge[len(wedge) // 2][::-1]))
+    shadow = np.argwhere((radius >> 4 > 80) & (radius >> 4 < 120)
+                         & ((theta + 16 * offset_a) % 4096 >> 4 == 160))
+    spots.append(tuple(int(value) for value in shadow[len(shadow) // 2][::-1]))
+
+    # An edge voxel at s = 127 with a large fs reads the ring-down echo if
+    # sample 128 wraps to sample 0.
+    edge = np.where(radius >> 4 == 127, radius & 15, 0)
+    ring = np.argwhere(edge == edge.max())
+    spots.append(tuple(int(value) for value in ring[0][::-1]))
+
+    # sequencing scenarios
+    s1 = [('commit', 0, 60, False)] + [('frame', z) for z in (100, 200, 150, 250)]
+    s2 = [('commit', 0, 0, False)] + [('frame', z) for z in (100, 200, 150, 250)]
+    s3 = [('commit', 0, 200, False)] + [('frame', z) for z in (65300, 100)]
+    s4 = ([('commit', 0, 300, False), ('frame', 20000), ('frame', 20100),
+           ('commit', 0, 300, True)] + [('frame', z) for z in (0, 150, 300)])
+    s5 = [('commit', 65000, 200, False)] + [('frame', z) for z in (65000, 65300, 100)]
+
+    lines = [
+        '# generated by model/make_cases.py from model/volume_model.py',
+        '',
+        '# frames and drift',
+        'frame_beats %d' % vm.BEATS_PER_FRAME,
+        'frame_turn %d' % TURN,
+        'position_a %d' % POSITION_A,
+        'position_b %d' % POSITION_B,
+        'peak_lag %d' % lag,
+        'lag_field 0x%02x' % (lag & 63),
+        'offset_a %d' % offset_a,
+        'offset_b %d' % offset_b,
+        'correlation_peak %d' % scores[lag],
+        'correlation_next %d' % runner_up,
+        '',
+        '# status after the pair, the first frame counting as no estimate',
+        'frames_register 0x%08x' % 2,
+        'drift_register 0x%08x' % (1 << 16 | (lag & 63) << 8 | offset_b),
+        'slices_register 0x%08x' % (z << 16 | 1),
+        '',
+        '# slice of the pair',
+        'origin %d' % ORIGIN,
+        'pitch %d' % PITCH,
+        'slice_z %d' % z,
+        'slice_weight %d' % weight,
+        'slice_beats %d' % (vm.SIDE * vm.SIDE // 4),
+        '',
+        '# spot voxels: x y voxel beat byte',
+    ]
+    for x, y in spots:
+        lines.append('spot %d %d %d %d %d' % (x, y, voxels[y, x], 128 * y + x // 4, x % 4))
+
+    lines += ['', '# sequencing: rotation, pair (A B), slices as z/weight']
+    lines += scenario_lines('S1', s1)
+    lines += scenario_lines('S2', s2)
+    lines += scenario_lines('S3', s3)
+    lines += scenario_lines('S4', s4)
+    lines += scenario_lines('S5', s5)
+
+    (CASES / 'cases.txt').write_text('\n'.join(lines) + '\n')
+    print('\n'.join(line for line in lines if line.startswith('S')))
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,262 @@
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import volume_model as vm
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+
+# Angle tolerance in 1/16 line by radius in half-voxels. The CORDIC starts
+# from X = 8a, so the shifts truncate early near the centre and the angle
+# error there reaches 20 units.
+ANGLE_TOLERANCE = ((0, 20.5), (64, 3.5), (256, 1.5))
+RADIUS_TOLERANCE = 3.0
+BORDER_TOLERANCE = 5.0
+
+
+def true_polar():
+    x, y = vm.raster()
+    u = 2 * x - 511
+    v = 511 - 2 * y
+    angle = np.vectorize(math.atan2)(v, u) / (2 * math.pi) * 4096
+    radius = np.vectorize(math.hypot)(u, v)
+    return angle, radius
+
+
+def circular(difference):
+    return (difference + 2048) % 4096 - 2048
+
+
+# CORDIC
+
+def test_cordic_angle():
+    theta, _ = vm.polar(*vm.raster())
+    angle, radius = true_polar()
+    error = np.abs(circular(theta - angle))
+    for inner, tolerance in ANGLE_TOLERANCE:
+        worst = error[radius >= inner].max()
+        assert worst <= tolerance, 'angle error %.2f at radius >= %d' % (worst, inner)
+
+
+def test_cordic_radius():
+    _, r = vm.polar(*vm.raster())
+    _, radius = true_polar()
+    worst = np.abs(r - 4 * radius).max()
+    assert worst <= RADIUS_TOLERANCE, 'radius error %.2f' % worst
+
+
+def test_unfold_continuity():
+    theta, _ = vm.polar(*vm.raster())
+    angle, radius = true_polar()
+    octant = np.floor(angle % 4096 / 512).astype(int)
+    crossings = 0
+    for axis in (0, 1):
+        first = [slice(None), slice(None)]
+        second = [slice(None), slice(None)]
+        first[axis] = slice(None, -1)
+        second[axis] = slice(1, None)
+        first, second = tuple(first), tuple(second)
+
+        border = (octant[first] != octant[second]) & (radius[first] >= 64)
+        step = circular(theta[second] - theta[first]) - circular(angle[second] - angle[first])
+        crossings += border.sum()
+        worst = np.abs(step[border]).max()
+        assert worst <= BORDER_TOLERANCE, 'jump of %.2f at an octant border' % worst
+    assert crossings > 1000
+
+
+# SAMPLE FETCH AND BLEND
+
+def test_sample_128_reads_zero():
+    frame = np.zeros((vm.LINES, vm.SAMPLES), dtype=np.uint8)
+    frame[:, 0] = 255
+    _, r = vm.polar(*vm.raster())
+    voxels = vm.render_slice(frame, frame, 0, 0, 0)
+    assert (voxels[r >> 4 >= 127] == 0).all()
+    assert (voxels[r >> 4 == 0] > 0).all()
+
+
+def test_blend_limits():
+    full = 255 * 256
+    assert vm.blend(full, 0, 0) == 255
+    assert vm.blend(0, full, 0) == 0
+    assert vm.blend(0, full, 255) == 254
+    assert vm.blend(full, full, 128) == 255
+    assert vm.blend(127, 0, 0) == 0
+    assert vm.blend(128, 0, 0) == 1
+
+
+def test_beat_order():
+    y, x = np.mgrid[0:vm.SIDE, 0:vm.SIDE]
+    voxels = ((x + 3 * y) & 255).astype(np.uint8)
+    beats = vm.slice_beats(voxels)
+    assert beats[0] == 0x03020100
+    assert beats[128 * 7 + 5] == 0x2c2b2a29
+
+    frame = np.arange(vm.LINES * vm.SAMPLES, dtype=np.int64).reshape(vm.LINES, vm.SAMPLES) & 255
+    words = vm.frame_beats(frame)
+    assert words[33] == 0x87868584
+
+
+# DRIFT ESTIMATOR
+
+def test_turned_frame_gives_turn():
+    rng = np.random.default_rng(7)
+    q = rng.integers(0, 32641, vm.LINES)
+    for turn in range(-vm.MAX_LAG, vm.MAX_LAG + 1):
+        p = np.roll(q, -turn)
+        assert p[0] == q[turn % vm.LINES]
+        assert vm.peak_lag(p, q) == turn, 'turn %d' % turn
+
+
+def test_tie_rule():
+    assert vm.peak_lag(np.full(vm.LINES, 9000), np.full(vm.LINES, 9000)) == 0
+    assert vm.peak_lag(np.zeros(vm.LINES), np.zeros(vm.LINES)) == 0
+
+    p = np.zeros(vm.LINES, dtype=np.int64)
+    p[0] = 1
+    q = np.zeros(vm.LINES, dtype=np.int64)
+    q[3] = q[-3] = 10
+    assert vm.peak_lag(p, q) == -3
+
+    q[:] = 0
+    q[2] = q[-4] = q[9] = 10
+    assert vm.peak_lag(p, q) == 2
+
+
+def test_running_offsets():
+    rng = np.random.default_rng(8)
+    base = rng.integers(0, 32641, vm.LINES)
+    turns = [0, 5, -3, 16, -16]
+    position = 0
+    profiles = []
+    for turn in turns:
+        position += turn
+        profiles.append(np.roll(base, -position))
+    offsets, lags = vm.frame_offsets(profiles)
+    assert lags == [None, 5, -3, 16, -16]
+    assert offsets == [0, 251, 254, 238, 254]
+
+
+# LINE WRITER
+
+def test_frame_acceptance():
+    rng = np.random.default_rng(9)
+    frame = rng.integers(0, 256, (vm.LINES, vm.SAMPLES)).astype(np.uint8)
+    good = vm.frame_to_beats(frame, 0x1234)
+    later = [(False, line, data, 0x9999) for _, line, data, _ in good[1:]]
+
+    accepted, rejected = vm.accept_frames([good[0]] + later)
+    assert rejected == 0 and len(accepted) == 1
+    assert accepted[0][1] == 0x1234 and (accepted[0][0] == frame).all()
+
+    stray = [(False, 0, 0, 0)] * 5
+    cut = good[:100]
+    wrong = list(good)
+    wrong[4000] = (False, 3, wrong[4000][2], 0)
+    accepted, rejected = vm.accept_frames(stray + cut + wrong + stray + good)
+    assert rejected == 2 and len(accepted) == 1
+
+    restarted = list(good)
+    restarted[8191] = (True, 0, good[0][2], 0x0042)
+    accepted, rejected = vm.accept_frames(restarted + good[1:])
+    assert rejected == 1 and len(accepted) == 1 and accepted[0][1] == 0x0042
+
+
+# SLICE SEQUENCING
+
+def slices_per_pair(events):
+    return [(rotation['slices'], rotation['empty_pair'])
+            for rotation in vm.sequence_slices(events)]
+
+
+def frames(*positions):
+    return [('frame', z) for z in positions]
+
+
+def test_sequence_decreasing():
+    result = slices_per_pair([('commit', 0, 60, False)] + frames(100, 200, 150, 250))
+    assert result == [([], False), ([(120, 51), (180, 204)], False),
+                      ([], True), ([(240, 230)], False)]
+
+    result = slices_per_pair([('commit', 0, 60, False)] + frames(100, 100, 130))
+    assert result == [([], False), ([], True), ([(120, 170)], False)]
+
+
+def test_sequence_pitch_zero():
+    result = slices_per_pair([('commit', 0, 0, False)] + frames(100, 200, 150, 250))
+    assert result == [([], False)] * 4
+
+    result = slices_per_pair([('commit', 0, 60, False)] + frames(100, 200)
+                             + [('commit', 0, 0, False)] + frames(300)
+                             + [('commit', 10, 60, False)] + frames(400))
+    assert [slices for slices, _ in result] == [[], [(120, 51), (180, 204)], [], [(310, 25), (370, 179)]]
+
+
+def test_sequence_wrap():
+    result = slices_per_pair([('commit', 0, 200, False)] + frames(65300, 100))
+    assert result[1] == ([(0, 179)], False)
+
+    result = slices_per_pair([('commit', 65000, 200, False)] + frames(65000, 65300, 100))
+    assert result[1:] == [([(65000, 0), (65200, 170)], False), ([(65400, 76), (64, 228)], False)]
+
+
+def test_sequence_restart():
+    events = ([('commit', 0, 300, False)] + frames(20000, 20100)
+              + [('commit', 0, 300, True)] + frames(0, 150, 300, 650))
+    result = slices_per_pair(events)
+    assert result == [([], False), ([], False), ([], False), ([(0, 0)], False),
+                      ([], False), ([(300, 0), (600, 219)], False)]
+
+    # plain commit keeps the grid
+    events = [('commit', 0, 100, False)] + frames(0, 50) + [('commit', 0, 100, False)] + frames(150)
+    assert slices_per_pair(events)[2] == ([(100, 128)], False)
+
+
+# CASE FILES
+
+def read_hex(name):
+    return [int(line, 16) for line in (CASES / name).read_text().split()]
+
+
+def test_case_files():
+    beats = []
+    for name, position in (('frame_a.hex', 1000), ('frame_b.hex', 1100)):
+        words = read_hex(name)
+        beats += [(i == 0, i // vm.BEATS_PER_LINE, word, position) for i, word in enumerate(words)]
+    accepted, rejected = vm.accept_frames(beats)
+    assert rejected == 0 and len(accepted) == 2
+    (frame_a, _), (frame_b, _) = accepted
+    assert (frame_a[:, 0] == 255).all()
+
+    lag = vm.peak_lag(vm.profile(frame_b), vm.profile(frame_a))
+    assert lag == 5
+
+    events = [('commit', 50, 100, False)] + [('frame', samples, z) for samples, z in accepted]
+    (z, weight, voxels), = vm.assemble(events)
+    assert (z, weight) == (1050, 128)
+    expected = read_hex('slice_ab.hex')
+    assert list(vm.slice_beats(voxels)) == expected
+
+    spots = [line.split()[1:] for line in (CASES / 'cases.txt').read_text().splitlines()
+             if line.startswith('spot ')]
+    assert len(spots) > 5
+    for x, y, value, beat, byte in (map(int, spot) for spot in spots):
+        assert vm.voxel(frame_a, frame_b, 0, 251, 128, x, y) == value
+        assert expected[beat] >> 8 * byte & 255 == value
+
+
+if __name__ == '__main__':
+    failed = 0
+    for name, check in sorted(globals().items()):
+        if name.startswith('test_') and callable(check):
+            try:
+                check()
+                print('PASS', name)
+            except Exception as error:
+                failed += 1
+                print('FAIL', name, error)
+    sys.exit(1 if failed else 0)
