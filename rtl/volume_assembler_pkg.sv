@@ -1,6 +1,8 @@
 // Sizes shared by the volume assembler units.
 package volume_assembler_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+
   // Correlation lanes of the drift estimator, 4 to 16
   localparam int LANES = 16;
 
@@ -17,5 +19,7 @@ package volume_assembler_pkg;
   // Drift search
   localparam int MAX_LAG = 16;
   localparam int LAGS = 2 * MAX_LAG + 1;
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
