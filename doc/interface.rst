@@ -212,6 +212,7 @@ The slave answers every transfer with no wait state and OKAY. Reads of an
 unlisted address return 0 and writes to it, or to a read-only register, are
 ignored. Writes honour ``hsize`` and ``haddr[1:0]`` byte lanes. A read in the
 transfer after a write to the same register returns the written value.
+``ahb_hrdata`` is 0 in every cycle that is not the data phase of a read.
 
 .. list-table::
    :header-rows: 1

@@ -105,6 +105,20 @@ def main():
     write_hex('frame_b.hex', vm.frame_beats(frame_b))
     write_hex('slice_ab.hex', vm.slice_beats(voxels))
 
+    # Plane ring: with B at 1,010 the first pair renders nothing, so the
+    # later pairs put plane 2 in role B and then plane 2 and plane 0 in roles
+    # A and B. The second of those slices equals slice_ab.
+    ring_positions = (POSITION_A, POSITION_A + 10, POSITION_B, POSITION_B + 100)
+    ring = vm.sequence_slices([('commit', ORIGIN, PITCH, False)]
+                              + [('frame', position) for position in ring_positions])
+    ring_slices = [slice_ for rotation in ring for slice_ in rotation['slices']]
+    ring_offsets, _ = vm.frame_offsets([profile_a, profile_b, profile_a, profile_b])
+    if len(ring_slices) != 2 or ring_slices[1][1] != weight or ring_offsets != [offset_a, offset_b] * 2:
+        sys.exit('unexpected ring sequence %s, offsets %s' % (ring_slices, ring_offsets))
+    ring_z, ring_weight = ring_slices[0]
+    ring_voxels = vm.render_slice(frame_b, frame_a, offset_b, offset_a, ring_weight)
+    write_hex('slice_ba.hex', vm.slice_beats(ring_voxels))
+
     # spot voxels
     theta, radius = vm.polar(*vm.raster())
     spots = [(255, 255), (256, 256), (0, 0), (511, 511), (511, 255), (0, 256), (255, 0), (256, 511)]
@@ -155,6 +169,12 @@ def main():
         'slice_z %d' % z,
         'slice_weight %d' % weight,
         'slice_beats %d' % (vm.SIDE * vm.SIDE // 4),
+        '',
+        '# plane ring: frames A, B, A, B at %s' % ', '.join(str(p) for p in ring_positions),
+        'ring_slices %s' % ' '.join('%d/%d' % slice_ for slice_ in ring_slices),
+        'ring_first_slice slice_ba.hex (A role: frame B, offset %d; B role: frame A, offset %d)'
+        % (offset_b, offset_a),
+        'ring_second_slice slice_ab.hex',
         '',
         '# spot voxels: x y voxel beat byte',
     ]

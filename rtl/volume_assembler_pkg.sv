@@ -4,7 +4,7 @@ package volume_assembler_pkg;
   /* verilator lint_off UNUSEDPARAM */
 
   // Correlation lanes of the drift estimator, 4 to 16
-  localparam int LANES = 16;
+  localparam int LANES = 6;
 
   // Frame geometry
   localparam int LINES = 256;
