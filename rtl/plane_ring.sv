@@ -134,7 +134,9 @@ module plane_ring (
 
     // A_DOUT may see only two gate levels and a short wire before the capture flop:
     // one AND-OR-invert per pair of adjacent lanes at the pins, then a NAND of the four.
-    logic [3:0][7:0] pair_n;
+    // The keep holds that cut through synthesis, which otherwise rebuilt the mux
+    // in four levels and missed the 1.9 ns left after the macro's access time.
+    (* keep *) logic [3:0][7:0] pair_n;
     logic [7:0] selected;
 
     for (genvar pair = 0; pair < 4; pair++) begin : PAIR
