@@ -31,7 +31,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=fabric_reset", "+test=malformed", "+test=registers", "+test=sequence", "+test=wrap", "+test=restart", "+test=flat", "+test=power_up"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=core_reset", "+test=fabric_reset", "+test=malformed", "+test=registers", "+test=sequence", "+test=wrap", "+test=restart", "+test=flat", "+test=power_up", "+test=ring"]
   },
   "spec": "doc/plan.rst",
   "model": "model/volume_model.py",

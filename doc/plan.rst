@@ -355,3 +355,91 @@ on ``fabric_clk``, on ``scan_in[7:0]`` and ``scan_out[7:0]``, and
 ``scan_mode`` makes the core reset synchronizer transparent so that the
 tester drives every reset directly. The scan ports stand in the RTL with the
 outputs tied low until stitching.
+
+Size and the lane count
+-----------------------
+
+The number of correlation lanes, ``LANES`` (4 to 16), is the sizing
+parameter. It was set at the first synthesis to come nearest the planned
+30,000 cells, counted as the size check counts them (logic cells, with
+buffers, ties and macros aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - logic cells
+   * - 5
+     - 28,667
+   * - 6
+     - 30,537
+   * - 8
+     - 34,501
+   * - 16
+     - 49,268
+
+Each lane is a 15 x 15 multiplier with its accumulate path, about 1,950
+cells, so ``LANES = 6``. The drift estimate then lands 8,448 / 6 + 72 =
+1,480 cycles after a frame's last beat. The record is in
+``runs/synth_lanes.rst``.
+
+Floorplan
+---------
+
+The macros are 784.48 x 336.46 um with every signal pin on Metal2 along one
+long edge. Metal1 to Metal4 are blocked over them.
+
+- Outline. Utilization is (macro area + standard-cell area) / core area,
+  52%. The macro row sets the least width: four macros, two 60 um column
+  gaps, a 120 um central spine and 20 um at each edge give 3,418.08 um. The
+  height then follows from 52% at the synthesized cell area with every flop
+  counted as its scan twin: 3,223,608 um2 of macros and 670,355 um2 of cells
+  give 7.49 mm2, so the core is 3,418.08 x 2,192.40 um (aspect 1.56).
+- Macros. Three rows of four, one plane to a row. The top row holds plane 0
+  in R0 with its pins facing down. The middle (plane 1) and bottom (plane 2)
+  rows are mirrored (MX) so that their pins face up.
+- Channel A lies between the top and middle rows. It holds the bank selects
+  of those eight macros, the coordinate generator and interpolator in the
+  middle, the voxel output at the east end and the register file at the foot
+  of the spine.
+- Channel B lies between the middle and bottom rows. It holds the bank
+  selects of the bottom row, the line writer and the drift estimator with its
+  two 256x16 macros at the west end, and the pass-through along its length.
+- Pins. ``line_in_`` and ``pass_in_`` on the west edge and ``pass_out_`` on
+  the east edge, all within channel B. ``voxel_`` on the east edge within
+  channel A. ``ahb_`` on the north edge over the spine, and clocks, resets and
+  scan on the south edge under the spine.
+- Power. Metal1 rails and TopMetal1 stripes over the whole core, plus a
+  Metal5 grid over every SRAM instance, found by query, that straps its
+  Metal4 supply pins. ``VDDARRAY!`` joins ``VDD``. Block supply pins are on
+  TopMetal1. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the
+  top level. The static drop limit of 3% per rail is the block's share.
+- Clock. One tree per clock from the south spine. Macro clock pins are on the
+  register tree and balanced with it, because a macro clocked late eats the
+  bank-select budget.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at slow, 1.08 V, 125 C
+   * - macro ``A_CLK`` to ``A_DOUT``
+     - 7.35 ns, 7.72 ns with the 5% derate
+   * - ``A_DOUT`` through the bank select to its capture flop
+     - 10 - 7.72 - 0.3 (uncertainty) - 0.37 (setup) = 1.6 ns less skew, so
+       two gate levels, the first at the pins
+   * - bank select to interpolator
+     - one full cycle for up to 2.5 mm
+   * - address register to macro input
+     - setup is easy, hold needs up to 1.05 ns at slow and 0.41 ns at fast
+   * - pass-through
+     - stage 1 at the west edge, stage 2 at the east edge, 3.4 mm in one
+       cycle
+   * - correlator
+     - each lane's multiply and its accumulate in separate stages
+
+Placed timing at slow, with scan flops, clock gates, OCV and uncertainty in,
+must come within 5% of the period (-0.5 ns) before the RTL freezes.

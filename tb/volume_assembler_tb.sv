@@ -19,6 +19,11 @@ module volume_assembler_tb;
   localparam int PEAK_LAG = 5;
   localparam int OFFSET_B = 251;
 
+  // Plane ring case
+  localparam int RING_POSITIONS [4] = '{1000, 1010, 1100, 1200};
+  localparam int RING_FIRST_Z = 1030;
+  localparam int RING_SECOND_Z = 1130;
+
   // REGISTER MAP
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -71,11 +76,16 @@ module volume_assembler_tb;
     forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
   end
 
-  // Both resets fall at 1 ns, so that asynchronous resets see an edge.
+  // Both resets fall at 1 ns, so that asynchronous resets see an edge. Test
+  // mode bypasses the core reset synchronizer until 2 ns, because a
+  // synchronizer that starts at 0 would never pass an edge on, and registers
+  // behind a closed clock gate would keep their random start in simulation.
   initial begin
     #1;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
+    #1;
+    scan_mode = 1'b0;
   end
 
   int core_cycle = 0;
@@ -111,7 +121,7 @@ module volume_assembler_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        scan_en = 1'b0;
-  logic        scan_mode = 1'b0;
+  logic        scan_mode = 1'b1;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
 
@@ -158,6 +168,7 @@ module volume_assembler_tb;
     CHECK_STREAM_HOLD,
     CHECK_RESET_QUIET,
     CHECK_BUS_RESPONSE,
+    CHECK_BUS_IDLE_DATA,
     CHECK_SLICE_FRAMING,
     CHECK_SLICE_CONTENT,
     CHECK_SLICE_POSITION,
@@ -300,6 +311,21 @@ module volume_assembler_tb;
     end
   end
 
+  // Read data outside a read's data phase
+  logic read_data_phase = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_reset_edges >= 2 && !read_data_phase) begin
+      if (!check(CHECK_BUS_IDLE_DATA, ahb_hrdata === 32'h0))
+        note($sformatf("hrdata %h outside the data phase of a read", ahb_hrdata));
+    end
+
+    if (!fabric_rst_n)
+      read_data_phase = 1'b0;
+    else if (ahb_hready)
+      read_data_phase = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+  end
+
   // VOXEL OUTPUT
 
   int voxel_ready_percent = 100;
@@ -433,7 +459,10 @@ module volume_assembler_tb;
 
   // LINE INPUT
 
-  typedef enum int {FRAME_A, FRAME_B, FRAME_B_BACK, FRAME_ZERO, FRAME_FLAT, FRAME_NOISE} frame_kind_t;
+  typedef enum int {FRAME_A, FRAME_B, FRAME_B_BACK, FRAME_ZERO, FRAME_FLAT, FRAME_FLAT_ODD, FRAME_RIPPLE,
+                    FRAME_SPIKE, FRAME_SPIKE_PAIR, FRAME_NOISE} frame_kind_t;
+
+  localparam int SPIKE_LINE = 100;                // bright line of the spike frames
 
   logic [31:0] frame_a [BEATS_PER_FRAME];
   logic [31:0] frame_b [BEATS_PER_FRAME];
@@ -450,6 +479,11 @@ module volume_assembler_tb;
       FRAME_B_BACK: return frame_b[(beat + (LINES - PEAK_LAG) * BEATS_PER_LINE) % BEATS_PER_FRAME];
       FRAME_ZERO: return 32'h0;
       FRAME_FLAT: return 32'h5a5a_5a5a;
+      FRAME_FLAT_ODD: return (beat % BEATS_PER_LINE == 0) ? 32'h5a5a_5a5b : 32'h5a5a_5a5a;
+      FRAME_RIPPLE: return (beat % (2 * BEATS_PER_LINE) == BEATS_PER_LINE) ? 32'h5a5a_5a5b : 32'h5a5a_5a5a;
+      FRAME_SPIKE: return (beat / BEATS_PER_LINE == SPIKE_LINE) ? 32'h8080_8080 : 32'h5a5a_5a5a;
+      FRAME_SPIKE_PAIR: return (beat / BEATS_PER_LINE == SPIKE_LINE - 1 || beat / BEATS_PER_LINE == SPIKE_LINE + 1) ?
+                               32'h8080_8080 : 32'h5a5a_5a5a;
       default: return $urandom;
     endcase
   endfunction
@@ -1213,7 +1247,7 @@ module volume_assembler_tb;
   endtask
 
   task automatic test_flat();
-    watchdog_cycles = 95000;
+    watchdog_cycles = 140000;
     plan(CHECK_DRIFT);
     plan(CHECK_FRAMES);
     plan(CHECK_NO_OUTPUT);
@@ -1237,7 +1271,21 @@ module volume_assembler_tb;
     // Frame B turned back by the same lines gives the negative lag of its own profile.
     send_frame(FRAME_B_BACK, POSITION_B + 500);
     expect_drift({16'd6, 2'b00, 6'(-PEAK_LAG), 8'(OFFSET_B)});
-    expect_register(ADDR_FRAMES, 32'h0000_0007, CHECK_FRAMES);
+
+    // Every lag ties against a flat profile. With odd line sums against sums of alternating
+    // parity, the products alternate in parity too, so the tie rests on the low accumulator bits.
+    send_frame(FRAME_FLAT_ODD, POSITION_B + 600);
+    expect_drift({16'd7, 8'h00, 8'(OFFSET_B)});
+    send_frame(FRAME_RIPPLE, POSITION_B + 700);
+    expect_drift({16'd8, 8'h00, 8'(OFFSET_B)});
+
+    // Ties away from lag 0. Against the ripple every odd lag ties, and against the spike lags -1
+    // and +1 tie. Both times lag -1 must win.
+    send_frame(FRAME_SPIKE, POSITION_B + 800);
+    expect_drift({16'd9, 8'h3f, 8'(OFFSET_B + 1)});
+    send_frame(FRAME_SPIKE_PAIR, POSITION_B + 900);
+    expect_drift({16'd10, 8'h3f, 8'(OFFSET_B + 2)});
+    expect_register(ADDR_FRAMES, 32'h0000_000b, CHECK_FRAMES);
     if (!check(CHECK_NO_OUTPUT, voxel_beats == 0))
       note($sformatf("%0d voxel beats with rendering off", voxel_beats));
   endtask
@@ -1300,28 +1348,64 @@ module volume_assembler_tb;
     wait_slice_start(1);
   endtask
 
+  task automatic test_ring();
+    watchdog_cycles = 360000;
+    plan(CHECK_SLICE_CONTENT);
+    plan(CHECK_SLICE_POSITION);
+    plan(CHECK_SLICE_COUNT);
+
+    // The second pair reads planes 1 and 2, the third reads plane 2 as A and plane 0 as B.
+    start_up();
+    commit_settings(PAIR_ORIGIN, PAIR_PITCH);
+    load_slice("tests/cases/slice_ba.hex");
+    expect_slices('{RING_FIRST_Z, RING_SECOND_Z}, BEATS_PER_FRAME);
+    fork
+      foreach (RING_POSITIONS[i])
+        send_frame(i % 2 == 0 ? FRAME_A : FRAME_B, RING_POSITIONS[i]);
+
+      // Third pair against slice_ab
+      begin
+        while (content_checked < BEATS_PER_FRAME)
+          @(posedge core_clk);
+        load_slice("tests/cases/slice_ab.hex");
+        content_armed = BEATS_PER_FRAME;
+      end
+    join
+
+    wait_slices(1, 2 * BEATS_PER_FRAME);
+    if (!check(CHECK_SLICE_COUNT, slices_started == 2 && expected_positions.size() == 0))
+      note($sformatf("%0d slices started, %0d expected positions left", slices_started, expected_positions.size()));
+  endtask
+
   // MAIN
 
   // A missing or short case file only warns in $readmemh, so the first and last words are
   // preset to a value that no case file holds there.
   localparam logic [31:0] UNLOADED = 32'hffff_ffff;
 
+  task automatic load_slice(input string path);
+    slice_expected[0] = UNLOADED;
+    slice_expected[BEATS_PER_SLICE - 1] = UNLOADED;
+    $readmemh(path, slice_expected);
+    if (slice_expected[0] === UNLOADED || slice_expected[BEATS_PER_SLICE - 1] === UNLOADED) begin
+      $display("ERROR case file %s is missing or short", path);
+      error_total++;
+    end
+  endtask
+
   task automatic load_cases();
     frame_a[0] = UNLOADED;
     frame_a[BEATS_PER_FRAME - 1] = UNLOADED;
     frame_b[0] = UNLOADED;
     frame_b[BEATS_PER_FRAME - 1] = UNLOADED;
-    slice_expected[0] = UNLOADED;
-    slice_expected[BEATS_PER_SLICE - 1] = UNLOADED;
     $readmemh("tests/cases/frame_a.hex", frame_a);
     $readmemh("tests/cases/frame_b.hex", frame_b);
-    $readmemh("tests/cases/slice_ab.hex", slice_expected);
     if (frame_a[0] === UNLOADED || frame_a[BEATS_PER_FRAME - 1] === UNLOADED ||
-        frame_b[0] === UNLOADED || frame_b[BEATS_PER_FRAME - 1] === UNLOADED ||
-        slice_expected[0] === UNLOADED || slice_expected[BEATS_PER_SLICE - 1] === UNLOADED) begin
-      $display("ERROR case files in tests/cases are missing or short");
+        frame_b[0] === UNLOADED || frame_b[BEATS_PER_FRAME - 1] === UNLOADED) begin
+      $display("ERROR frame files in tests/cases are missing or short");
       error_total++;
     end
+    load_slice("tests/cases/slice_ab.hex");
   endtask
 
   initial begin
@@ -1332,6 +1416,7 @@ module volume_assembler_tb;
     plan(CHECK_PASS_THROUGH);
     plan(CHECK_RESET_QUIET);
     plan(CHECK_BUS_RESPONSE);
+    plan(CHECK_BUS_IDLE_DATA);
 
     case (test_name)
       "workload": test_workload();
@@ -1345,6 +1430,7 @@ module volume_assembler_tb;
       "restart": test_restart();
       "flat": test_flat();
       "power_up": test_power_up();
+      "ring": test_ring();
       default: begin
         $display("ERROR unknown test %s", test_name);
         error_total++;
