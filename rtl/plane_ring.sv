@@ -132,19 +132,13 @@ module plane_ring (
       end
     end
 
-    // A_DOUT may see only two gate levels and a short wire before the capture flop:
-    // one AND-OR-invert per pair of adjacent lanes at the pins, then a NAND of the four.
-    // The keep holds that cut through synthesis, which otherwise rebuilt the mux
-    // in four levels and missed the 1.9 ns left after the macro's access time.
-    (* keep *) logic [3:0][7:0] pair_n;
     logic [7:0] selected;
 
-    for (genvar pair = 0; pair < 4; pair++) begin : PAIR
-      assign pair_n[pair] = ~((read_data[16*pair +: 8] & {8{lane[2*pair]}})
-                            | (read_data[16*pair + 8 +: 8] & {8{lane[2*pair + 1]}}));
-    end
-
-    assign selected = ~(pair_n[0] & pair_n[1] & pair_n[2] & pair_n[3]);
+    bank_select u_bank_select (
+      .read_data (read_data),
+      .lane      (lane),
+      .selected  (selected)
+    );
 
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin

@@ -6,6 +6,12 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan enables and chains are connected in the layout flow, and functional mode holds the shift enable low."
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
