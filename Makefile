@@ -14,7 +14,8 @@ OPENROAD := openroad -threads 8 -no_init -exit
 export QT_QPA_PLATFORM := offscreen
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: flow synth floorplan scan pdn place check-floorplan check-floorplan-selftest ci ci-flow clean-flow
+.PHONY: flow synth floorplan scan pdn place cts route finish gds signoff check-floorplan check-floorplan-selftest \
+	ci ci-flow clean-flow
 
 # STAGES
 flow: place
@@ -24,6 +25,10 @@ floorplan: $(FLOW_DIR)/2_1_floorplan.odb
 scan: $(FLOW_DIR)/2_2_scan.odb
 pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 $(FLOW_DIR)/1_synth.v: $(VERILOG_FILES) design.json flow/config.mk
 	mkdir -p $(LOGS) $(FLOW_DIR)/reports
@@ -41,9 +46,52 @@ $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/scan_chains.tcl flow/spares.tcl constraints/func.sdc
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl \
+		constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/3_place.png' | $(OPENROAD) > $(LOGS)/3_place_image.log 2>&1
+
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl constraints/func.sdc
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/6_final.png' | $(OPENROAD) > $(LOGS)/6_final_image.log 2>&1
+
+# The layer file finds its LEFs relative to the DEF's folder, so it is
+# generated there. Streamed from elsewhere, the GDS loses its signal vias.
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+STREAM_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_DIR)/6_final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# SIGN-OFF
+# Every stage is rebuilt from the sources, then judged. The project's own
+# checks run even after a failed judgement, and a missing one fails.
+SIGNOFF_CHECKS := check-floorplan scan-sim xcheck targets
+
+signoff:
+	rm -rf $(FLOW_DIR)
+	$(MAKE) --no-print-directory gds
+	status=0; \
+	signoff run signoff/volume_assembler.toml --out build/signoff/volume_assembler || status=1; \
+	for target in $(SIGNOFF_CHECKS); do \
+		if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
+			$(MAKE) --no-print-directory $$target || status=1; \
+		else \
+			echo "make signoff: no target $$target"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/3_place.odb
@@ -72,3 +120,66 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# OWN CHECKS
+# Each check reads the newest database of the flow, or the one given as
+# FLOW_DB=path.
+CHECKS_DIR := $(CURDIR)/build/checks
+CHECKS_DB = $(or $(FLOW_DB),$(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.odb 5_2_route.odb 4_cts.odb 3_place.odb))))
+CHECKS_OPENROAD := openroad -threads 4 -no_init -exit
+
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest targets targets-selftest
+
+scan-sim:
+	scripts/scan_sim.sh "$(CHECKS_DB)" $(CHECKS_DIR)/scan_sim
+
+xcheck:
+	scripts/xcheck.sh . $(CHECKS_DIR)/xcheck
+
+targets:
+	scripts/targets.sh "$(CHECKS_DB)" $(CHECKS_DIR)/targets
+
+# One flop with its scan enable tied low must break exactly one chain.
+scan-sim-selftest:
+	mkdir -p $(CHECKS_DIR)/selftest
+	SELFTEST_SOURCE="$(CHECKS_DB)" SELFTEST_DB=$(CHECKS_DIR)/selftest/scan_enable_low.odb \
+		$(CHECKS_OPENROAD) scripts/scan_sim_selftest.tcl > $(CHECKS_DIR)/selftest/scan_enable_low.log 2>&1 \
+		|| { echo "scan-sim-selftest: FAIL, no bad database built"; exit 1; }
+	if scripts/scan_sim.sh $(CHECKS_DIR)/selftest/scan_enable_low.odb $(CHECKS_DIR)/selftest/scan_sim \
+		> $(CHECKS_DIR)/selftest/scan_sim.log 2>&1; then \
+		echo "scan-sim-selftest: FAIL, a flop out of its chain passed"; exit 1; fi
+	grep -q 'SCAN FAIL: 1 of 8 chains' $(CHECKS_DIR)/selftest/scan_sim.log \
+		|| { echo "scan-sim-selftest: FAIL, the check did not fail on one chain"; exit 1; }
+	echo "scan-sim-selftest: PASS, the chain with a flop out of scan mode fails"
+
+# A copy of the RTL in which voxel_tlast has lost its reset must fail.
+xcheck-selftest:
+	rm -rf $(CHECKS_DIR)/selftest/xcheck_source
+	mkdir -p $(CHECKS_DIR)/selftest/xcheck_source
+	cp -r rtl $(CHECKS_DIR)/selftest/xcheck_source/
+	sed -i "/voxel_tlast <= 1'b0;/d" $(CHECKS_DIR)/selftest/xcheck_source/rtl/voxel_output.sv
+	! cmp -s rtl/voxel_output.sv $(CHECKS_DIR)/selftest/xcheck_source/rtl/voxel_output.sv \
+		|| { echo "xcheck-selftest: FAIL, the reset of voxel_tlast was not found"; exit 1; }
+	if scripts/xcheck.sh $(CHECKS_DIR)/selftest/xcheck_source $(CHECKS_DIR)/selftest/xcheck \
+		> $(CHECKS_DIR)/selftest/xcheck.log 2>&1; then \
+		echo "xcheck-selftest: FAIL, an unreset voxel_tlast passed"; exit 1; fi
+	grep -q 'ERROR .*: voxel_tlast is' $(CHECKS_DIR)/selftest/xcheck.log \
+		|| { echo "xcheck-selftest: FAIL, the check did not report voxel_tlast"; exit 1; }
+	echo "xcheck-selftest: PASS, the unreset voxel_tlast is found"
+
+# A core cut to aspect ratio 1.9, a stage 1 pass-through register in the
+# middle of the die and a register clocked through four delay cells must
+# each fail.
+targets-selftest:
+	mkdir -p $(CHECKS_DIR)/selftest
+	SELFTEST_SOURCE="$(CHECKS_DB)" SELFTEST_DB=$(CHECKS_DIR)/selftest/targets_bad.odb \
+		$(CHECKS_OPENROAD) scripts/targets_selftest.tcl > $(CHECKS_DIR)/selftest/targets_bad.log 2>&1 \
+		|| { echo "targets-selftest: FAIL, no bad database built"; exit 1; }
+	if scripts/targets.sh $(CHECKS_DIR)/selftest/targets_bad.odb $(CHECKS_DIR)/selftest/targets \
+		> $(CHECKS_DIR)/selftest/targets.log 2>&1; then \
+		echo "targets-selftest: FAIL, the bad database passed"; exit 1; fi
+	for expected in 'FAIL: core aspect ratio 1.900' 'farthest at .* (pass_in_data\[0\])' 'FAIL: skew of core_clk'; do \
+		grep -q "$$expected" $(CHECKS_DIR)/selftest/targets.log \
+			|| { echo "targets-selftest: FAIL, no line matching '$$expected'"; exit 1; }; \
+	done
+	echo "targets-selftest: PASS, aspect ratio, pass-through and skew failures found"

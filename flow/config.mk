@@ -39,3 +39,8 @@ export SCAN_CHAINS_FABRIC = 1
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# FINISH
+# The SRAM layouts hold empty placeholder cells of the bit kit, which the
+# stream merge would count as missing.
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -11,6 +11,12 @@ file mkdir $reports
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
+# BANK SELECTS
+source flow/bank_select.tcl
+
+# PASS-THROUGH
+source flow/pass_through.tcl
+
 # SCAN CHAINS
 source flow/scan_chains.tcl
 

@@ -60,10 +60,11 @@ set tie_low_master [[ord::get_db] findMaster sg13g2_tielo]
 set tie_high_master [[ord::get_db] findMaster sg13g2_tiehi]
 set spacing [expr {6 * $dbu}]
 
+# A net may not share its cell's name, which a Verilog netlist cannot hold.
 proc tie {name master pin} {
     set block [ord::get_db_block]
     set cell [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$cell findITerm $pin] connect $net
     lappend ::cells $cell
     return $net

@@ -59,6 +59,13 @@ if {abs($utilization - 52.0) > 2.0} {
     fail [format "utilization %.2f%% is outside 52%% +/- 2 points" $utilization]
 }
 
+# ASPECT RATIO
+set aspect [expr {[$core dx] / double([$core dy])}]
+puts [format "Core aspect ratio %.3f" $aspect]
+if {$aspect < 1.5 || $aspect > 1.7} {
+    fail [format "core aspect ratio %.3f is outside 1.5 to 1.7" $aspect]
+}
+
 # MACRO ROWS
 set plane_macros {}
 set profile_macros {}

@@ -12,6 +12,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan enables and chains are connected in the layout flow, and functional mode holds the shift enable low."
 
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "The slave answers every transfer with no wait state and OKAY, so both outputs are tied."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+    "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is read, and no register has a writable field above bit 15."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.config_request", "u_register_file.config_acknowledge",
+    "u_register_file.status_request", "u_register_file.status_acknowledge"]
+reason = "Request and acknowledge toggles of the configuration and status handshakes, each read through a two-stage sync_bit."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "The core reset is asserted asynchronously and released through the reset synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.config_transfer"]
+to = ["u_register_file.config_origin", "u_register_file.config_pitch", "u_register_file.config_restart"]
+reason = "Held configuration snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.status_transfer"]
+to = ["u_register_file.status"]
+reason = "Held status snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

@@ -1,0 +1,223 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/3_place.odb
+set_dont_use $::env(DONT_USE_CELLS)
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_DIR)/reports
+
+# MACRO CLOCK PINS
+# The tree builder puts every SRAM on a macro tree of its own, which clocks
+# it well ahead of the registers. Their clock pins come off before the tree
+# and go back on the register tree after it.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm A_CLK]
+    lappend macro_clocks [list $inst [$pin getNet]]
+    $pin disconnect
+}
+
+# CLOCK TREE
+# Leaves take at most 6 loads, which leaves room on every leaf for the spare
+# flops of an ECO under the kit's fanout limit of 8.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+
+# MACRO CLOCK LEAVES
+# Each SRAM gets a leaf buffer of its own, a twin of the leaf buffer that
+# clocks most of its capture registers and driven from the same net, so that
+# A_CLK and the capture flops share the insertion delay.
+proc capture_registers {macro} {
+    set found {}
+    set frontier {}
+    foreach pin [$macro getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend frontier [$pin getNet]
+        }
+    }
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || $inst eq $macro || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        lappend found $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return [lsort -unique $found]
+}
+
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return "NULL"
+}
+
+# A leaf qualifies if buffers alone lead back to the SRAM's own clock net, so
+# that no clock gate stands between.
+proc ungated_leaf {net root} {
+    set leaf $net
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq $root} {
+            return [expr {$leaf ne $root}]
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry macro root
+    set counts {}
+    foreach flop [capture_registers $macro] {
+        set net [[$flop findITerm CLK] getNet]
+        if {[ungated_leaf $net $root]} {
+            dict incr counts $net
+        }
+    }
+    set leaf "NULL"
+    set best 0
+    dict for {net count} $counts {
+        if {$count > $best} {
+            set leaf $net
+            set best $count
+        }
+    }
+
+    # An SRAM whose read data reaches no register within a few gates takes
+    # the ungated leaf nearest its clock pin.
+    if {$leaf eq "NULL"} {
+        set clock_box [[$macro findITerm A_CLK] getBBox]
+        set pin_x [$clock_box xMin]
+        set pin_y [$clock_box yMin]
+        set nearest ""
+        foreach inst [$block getInsts] {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL"} {
+                continue
+            }
+            set net [$clock_pin getNet]
+            if {![ungated_leaf $net $root]} {
+                continue
+            }
+            lassign [[[net_driver $net] getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest} {
+                set nearest $distance
+                set leaf $net
+            }
+        }
+    }
+    if {$leaf eq "NULL"} {
+        error "no ungated leaf found for [$macro getName]"
+    }
+
+    set twin [[net_driver $leaf] getInst]
+    set parent [[$twin findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$twin getMaster] clock_macro_buffer_$index]
+    set net [odb::dbNet_create $block clock_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $net
+    [$macro findITerm A_CLK] connect $net
+    set clock_box [[$macro findITerm A_CLK] getBBox]
+    $buffer setLocation [$clock_box xMin] [$clock_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Macro clock: [$macro getName] beside [$twin getName], $best capture registers on that leaf"
+    incr index
+}
+global_connect
+
+# TIMING REPAIR
+# Port budgets follow the tree, so the SDC is read again once it exists.
+# Setup is repaired with the scan pins held, as sign-off times it, because a
+# free scan_en puts its whole tree against the core period. Hold is repaired
+# with them free, so that shift paths get their delay cells too.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+set ::scan_pins_free 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.03
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $::env(FLOW_DIR)/4_cts.odb
+
+# REPORTS
+unset ::scan_pins_free
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+set clock_file [open $reports/4_clock.rpt w]
+foreach corner {slow fast} {
+    foreach clock {core_clk fabric_clk} {
+        set setup [get_property [lindex [find_timing_paths -path_group $clock -path_delay max -corner $corner] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -path_group $clock -path_delay min -corner $corner] 0] slack]
+        puts $clock_file [format "%-10s %-5s setup %8.3f ns  hold %8.3f ns" $clock $corner $setup $hold]
+    }
+}
+
+# Leaf fanout, and the largest leaf where the spares sit
+set fanouts {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} {
+        continue
+    }
+    dict incr fanouts [expr {[llength [$net getITerms]] - 1}]
+}
+puts $clock_file "Clock net fanout histogram: [lsort -integer -stride 2 -index 0 $fanouts]"
+set spare_leaf 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]] && [string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        set loads [expr {[llength [[[$inst findITerm CLK] getNet] getITerms]] - 1}]
+        set spare_leaf [expr {max($spare_leaf, $loads)}]
+    }
+}
+puts $clock_file "Largest leaf at a spare flop: $spare_leaf loads"
+close $clock_file
+
+report_clock_latency -clocks {core_clk fabric_clk} -digits 3 >> $reports/4_clock.rpt
+report_clock_skew -digits 3 >> $reports/4_clock.rpt
+foreach clock {core_clk fabric_clk} {
+    report_checks -path_delay max -corner slow -path_group $clock -group_path_count 5 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/4_$clock.rpt
+}
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/4_hold.rpt
+report_tns
+report_design_area

@@ -1,0 +1,39 @@
+# VIEWS FOR ONE CORNER
+# Run once per corner (HANDOFF_CORNER = slow, typ or fast), because a session
+# with several corners loaded writes the slow clock-to-output into every view.
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_DIR)
+file mkdir $out
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+
+set corner_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_tag [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$corner_tag.lib
+foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_tag.lib
+}
+
+read_db $::env(HANDOFF_DB)
+set ::clock_tree_built 1
+set ::handoff_view 1
+read_sdc constraints/func.sdc
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $out/volume_assembler_$corner.spef
+read_spef $out/volume_assembler_$corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name volume_assembler_$corner $out/volume_assembler_$corner.lib
+
+# CORNER-FREE VIEWS
+if {$corner eq "typ"} {
+    write_abstract_lef -bloat_occupied_layers $out/volume_assembler.lef
+    write_verilog $out/volume_assembler.v
+}

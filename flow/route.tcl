@@ -1,0 +1,74 @@
+source flow/corners.tcl
+read_db $::env(FLOW_DIR)/4_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set reports $::env(FLOW_DIR)/reports
+
+# GLOBAL ROUTE
+# Metal2 keeps most of its tracks for pin access and Metal3 half of them,
+# which more than halves the detailed route on this kit.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# TIMING REPAIR
+# Setup with the scan pins held and hold with them free, as after the tree.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+set ::scan_pins_free 1
+read_sdc constraints/func.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.03
+unset ::scan_pins_free
+read_sdc constraints/func.sdc
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas -report_file $reports/5_1_antennas.rpt
+global_connect
+
+write_db $::env(FLOW_DIR)/5_1_grt.odb
+
+# GLOBAL ROUTE REPORTS
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    foreach clock {core_clk fabric_clk} {
+        set setup [get_property [lindex [find_timing_paths -path_group $clock -path_delay max -corner $corner] 0] slack]
+        set hold [get_property [lindex [find_timing_paths -path_group $clock -path_delay min -corner $corner] 0] slack]
+        puts [format "Global route: %-10s %-5s setup %8.3f ns  hold %8.3f ns" $clock $corner $setup $hold]
+    }
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/5_1_setup.rpt
+report_tns
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 10 -verbose 1
+
+# Rerouted nets can break the antenna rule again, so diodes and the router
+# get one more round.
+if {[check_antennas -report_file $reports/5_2_antennas.rpt]} {
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    check_antennas -report_file $reports/5_2_antennas.rpt
+}
+global_connect
+
+write_db $::env(FLOW_DIR)/5_2_route.odb

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+database=${1:-}
+work=${2:-build/checks/targets}
+
+if [ -z "$database" ] || [ ! -f "$database" ]; then
+    echo "targets: FAIL: no database found (${database:-none given})"
+    exit 1
+fi
+mkdir -p "$work"
+
+# Runs one check script, prints its result lines and passes only on its
+# closing verdict
+check() {
+    local name=$1
+    local log=$work/$name.log
+    timeout 900 openroad -threads 4 -no_init -exit "scripts/$name.tcl" > "$log" 2>&1
+    local result=$?
+    grep -E '^(Core|Pass-through|Clock|FAIL|check_)' "$log"
+    if ! grep -q "^$name: " "$log"; then
+        tail -5 "$log"
+        echo "$name did not finish (status $result)"
+    fi
+    [ $result -eq 0 ] && grep -q "^$name: .* meets" "$log"
+}
+
+# CHECKS
+# Utilization, aspect ratio and pin edges are checked with the rest of the
+# floorplan.
+status=0
+CHECK_DB=$database check check_floorplan || status=1
+TARGETS_DB=$database check check_targets || status=1
+
+if [ $status -ne 0 ]; then
+    echo "targets: FAIL on $database, see $work"
+    exit 1
+fi
+echo "targets: PASS on $database"
