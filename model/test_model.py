@@ -235,9 +235,12 @@ def test_case_files():
     lag = vm.peak_lag(vm.profile(frame_b), vm.profile(frame_a))
     assert lag == 5
 
-    events = [('commit', 50, 100, False)] + [('frame', samples, z) for samples, z in accepted]
+    values = dict(line.split(None, 1) for line in (CASES / 'cases.txt').read_text().splitlines()
+                  if line and not line.startswith('#'))
+    origin, pitch = int(values['origin']), int(values['pitch'])
+    events = [('commit', origin, pitch, False)] + [('frame', samples, z) for samples, z in accepted]
     (z, weight, voxels), = vm.assemble(events)
-    assert (z, weight) == (1050, 128)
+    assert (z, weight) == (int(values['slice_z']), int(values['slice_weight']))
     expected = read_hex('slice_ab.hex')
     assert list(vm.slice_beats(voxels)) == expected
 
@@ -245,7 +248,7 @@ def test_case_files():
              if line.startswith('spot ')]
     assert len(spots) > 5
     for x, y, value, beat, byte in (map(int, spot) for spot in spots):
-        assert vm.voxel(frame_a, frame_b, 0, 251, 128, x, y) == value
+        assert vm.voxel(frame_a, frame_b, 0, 251, weight, x, y) == value
         assert expected[beat] >> 8 * byte & 255 == value
 
 
