@@ -183,3 +183,19 @@ targets-selftest:
 			|| { echo "targets-selftest: FAIL, no line matching '$$expected'"; exit 1; }; \
 	done
 	echo "targets-selftest: PASS, aspect ratio, pass-through and skew failures found"
+
+# HAND-OFF
+# Liberty and parasitics are written in one session per corner.
+HANDOFF_DIR := $(CURDIR)/build/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow typ fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_DIR)/6_final.odb \
+			$(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/volume_assembler.gds
+	cp constraints/func.sdc $(HANDOFF_DIR)/volume_assembler_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/volume_assembler_shift.sdc
+	ls -l $(HANDOFF_DIR)

@@ -33,7 +33,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views are written without the driving cell, because
+# the timing model would otherwise count it into every arc.
+if {![info exists ::handoff_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.015 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. Before
