@@ -16,8 +16,8 @@ foreach macro [$block getInsts] {
     }
 
     # Cells behind the pair gates, up to the capture flops
-    set merges {}
-    set flops {}
+    set merge_gates {}
+    set capture_flops {}
     set frontier {}
     foreach pin [$macro getITerms] {
         if {[string match A_DOUT* [[$pin getMTerm] getName]] && [$pin getNet] ne "NULL"} {
@@ -33,11 +33,11 @@ foreach macro [$block getInsts] {
                     continue
                 }
                 if {[$inst findITerm CLK] ne "NULL"} {
-                    lappend flops $inst
+                    lappend capture_flops $inst
                     continue
                 }
                 if {$depth > 0} {
-                    lappend merges $inst
+                    lappend merge_gates $inst
                 }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -48,10 +48,25 @@ foreach macro [$block getInsts] {
         }
         set frontier [lsort -unique $next]
     }
-    set merges [lsort -unique $merges]
-    set flops [lsort -unique $flops]
-    if {[llength $flops] != 8} {
-        error "found [llength $flops] capture flops behind the bank select of [$macro getName], expected 8"
+    set capture_flops [lsort -unique $capture_flops]
+
+    # Buffers that the placer put between the gates were sized for the old
+    # distances. They are removed, and repair buffers the new wires afresh.
+    set buffers {}
+    set gates {}
+    foreach inst [lsort -unique $merge_gates] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend buffers [$inst getName]
+        } else {
+            lappend gates $inst
+        }
+    }
+    set merge_gates $gates
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+    if {[llength $capture_flops] != 8} {
+        error "found [llength $capture_flops] capture flops behind the bank select of [$macro getName], expected 8"
     }
 
     # The pin edge is the one that A_CLK lies on. Merge gates take the first
@@ -68,18 +83,18 @@ foreach macro [$block getInsts] {
     }
 
     set index 0
-    foreach inst $merges {
+    foreach inst $merge_gates {
         $inst setLocation [expr {$center_x + round(($index - 4) * 6 * $dbu)}] $first_row
         incr index
     }
     set index 0
-    foreach inst $flops {
+    foreach inst $capture_flops {
         set x [expr {$center_x + round(($index % 4 - 2) * 17.28 * $dbu)}]
         $inst setLocation $x [expr {$first_row + (1 + $index / 4) * $step}]
         incr index
     }
     puts [format "Bank select of %s: %d merge gates and %d flops at (%.1f, %.1f)" [$macro getName] \
-        [llength $merges] [llength $flops] [expr {double($center_x) / $dbu}] [expr {double($first_row) / $dbu}]]
+        [llength $merge_gates] [llength $capture_flops] [expr {double($center_x) / $dbu}] [expr {double($first_row) / $dbu}]]
     incr moved
 }
 if {$moved != 12} {

@@ -29,9 +29,10 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
 # MACRO CLOCK LEAVES
-# Each SRAM gets a leaf buffer of its own, a twin of the leaf buffer that
-# clocks most of its capture registers and driven from the same net, so that
-# A_CLK and the capture flops share the insertion delay.
+# Each SRAM gets a leaf buffer of its own, a twin of the buffer one level
+# above the leaf that clocks most of its capture registers, and driven from
+# the same net. A_CLK then leads its capture flops by about one buffer, which
+# the read path through the bank select needs more than the address path.
 proc capture_registers {macro} {
     set found {}
     set frontier {}
@@ -139,18 +140,23 @@ foreach entry $macro_clocks {
         error "no ungated leaf found for [$macro getName]"
     }
 
-    set twin [[net_driver $leaf] getInst]
-    set parent [[$twin findITerm A] getNet]
+    set leaf_buffer [[net_driver $leaf] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set twin [[net_driver $parent] getInst]
+    if {![string match sg13g2_buf_* [[$twin getMaster] getName]]} {
+        set twin $leaf_buffer
+    }
+    set source [[$twin findITerm A] getNet]
     set buffer [odb::dbInst_create $block [$twin getMaster] clock_macro_buffer_$index]
     set net [odb::dbNet_create $block clock_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     [$macro findITerm A_CLK] connect $net
-    set clock_box [[$macro findITerm A_CLK] getBBox]
-    $buffer setLocation [$clock_box xMin] [$clock_box yMin]
+    $buffer setLocation {*}[$twin getLocation]
     $buffer setPlacementStatus PLACED
-    puts "Macro clock: [$macro getName] beside [$twin getName], $best capture registers on that leaf"
+    puts "Macro clock: [$macro getName] beside [$twin getName], $best capture registers on the leaf below,\
+        [expr {[llength [$source getITerms]] - 1}] loads on its source net"
     incr index
 }
 global_connect
@@ -170,6 +176,13 @@ set ::scan_pins_free 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03
+unset ::scan_pins_free
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+# RESET RELEASE
+source flow/reset_release.tcl
+release_core_reset 0.1 -placement
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -180,8 +193,6 @@ global_connect
 write_db $::env(FLOW_DIR)/4_cts.odb
 
 # REPORTS
-unset ::scan_pins_free
-read_sdc constraints/func.sdc
 estimate_parasitics -placement
 
 set clock_file [open $reports/4_clock.rpt w]

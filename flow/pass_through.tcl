@@ -13,14 +13,39 @@ foreach bterm [$block getBTerms] {
     if {![string match pass_in_* $name] && ![string match pass_out_* $name]} {
         continue
     }
-    set net [$bterm getNet]
     set pin_box [$bterm getBBox]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$inst findITerm CLK] eq "NULL"} {
-            continue
+
+    # The placer's repair may have put buffers between a port and its flop.
+    # They go to the edge with the flop, or the net would run across the die
+    # and back.
+    set stage_flops {}
+    set stage_buffers {}
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lappend stage_flops $inst
+                } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                    lappend stage_buffers $inst
+                    set other [expr {[$iterm isOutputSignal] ? "A" : "X"}]
+                    lappend next [[$inst findITerm $other] getNet]
+                }
+            }
         }
+        set nets $next
+    }
+    foreach inst [lsort -unique $stage_buffers] {
+        if {[string match pass_in_* $name]} {
+            $inst setLocation [expr {[$core xMin] + $inset}] $y
+        } else {
+            $inst setLocation [expr {[$core xMax] - $inset - [[$inst getMaster] getWidth]}] $y
+        }
+    }
+    foreach inst [lsort -unique $stage_flops] {
         if {[string match pass_in_* $name]} {
             $inst setLocation [expr {[$core xMin] + $inset}] $y
         } else {

@@ -31,6 +31,11 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03
 unset ::scan_pins_free
 read_sdc constraints/func.sdc
+estimate_parasitics -global_routing
+
+# RESET RELEASE
+source flow/reset_release.tcl
+release_core_reset 0.1 -global_routing
 
 global_route -start_incremental
 detailed_placement
@@ -55,6 +60,8 @@ foreach corner {slow fast} {
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/5_1_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $reports/5_1_hold.rpt
 report_tns
 
 # DETAILED ROUTE

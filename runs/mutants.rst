@@ -2,7 +2,7 @@ Mutants and coverage
 ====================
 
 ``signoff run --only coverage,mutants`` on the RTL of commit 4e3fe52, and
-again on a clean checkout of 78a4ac6 (the CI draw, 639 s on four cores).
+again on a clean checkout of 6cff2e8 (the CI draw, 639 s on four cores, the same counts).
 
 .. list-table::
    :header-rows: 1
