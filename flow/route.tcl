@@ -18,7 +18,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # TIMING REPAIR
-# Setup with the scan pins held and hold with them free, as after the tree.
+# Setup with the scan pins held, and hold both with them free and held. The
+# port budgets follow a mean clock arrival that moves a little between the
+# two readings, and shift paths are seen only with the pins free.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -28,10 +30,11 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 set ::scan_pins_free 1
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 unset ::scan_pins_free
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05
 
 # RESET RELEASE
 source flow/reset_release.tcl
@@ -44,6 +47,14 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
+
+# The incremental route moves clock wires too, which shifts fast-corner hold
+# by up to 0.15 ns, so hold gets a second round on the new wires.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 check_antennas -report_file $reports/5_1_antennas.rpt
 global_connect
 
@@ -65,15 +76,13 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
 report_tns
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # Rerouted nets can break the antenna rule again, so diodes and the router
 # get one more round.
 if {[check_antennas -report_file $reports/5_2_antennas.rpt]} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer Metal1 \
-        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
     check_antennas -report_file $reports/5_2_antennas.rpt
 }
 global_connect

@@ -1,5 +1,6 @@
 include = "signoff/volume_assembler.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
