@@ -10,7 +10,7 @@ drift estimator's profiles, an AHB-Lite register port on a 66 MHz fabric
 clock and a 72-bit pass-through. The specification is `doc/plan.rst`, the
 port and register reference `doc/interface.rst`.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Targets and results
 
