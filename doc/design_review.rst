@@ -62,7 +62,8 @@ it. Bench runs are named by their ``+test=`` argument.
      - ``fabric_rst_n`` is released synchronously by the system and has no
        synchronizer. The pass-through registers have no reset.
      - bench ``fabric_reset``, ``core_reset`` and the pass-through checker
-       in every run
+       in every run, on the RTL and on both netlists (sign-off
+       ``gatesim``)
    * - R6
      - After a core reset, slices would blend a plane that was never
        written, and the first frame would be correlated against an
@@ -85,7 +86,8 @@ it. Bench runs are named by their ``+test=`` argument.
        only covers the rows would leave their Metal4 supply pins open.
      - serious
      - A Metal5 macro grid over every SRAM instance, found by query.
-     - CI flow (fails on an unconnected supply)
+     - CI flow (fails on an unconnected supply); sign-off ``macros``,
+       ``grid`` and ``lvs`` on the routed block
    * - R9
      - At 18,000 cells a 52% core at 1.6:1 is narrower than a macro row
        with its gaps.
@@ -99,7 +101,9 @@ it. Bench runs are named by their ``+test=`` argument.
        would be a third gate level in a 1.7 ns path.
      - moderate
      - The first AND-OR-invert level of the bank select sits at the pins.
-     - placed timing report of the bank-select path (``runs/``)
+     - bank-select path at placement and after the tree
+       (``runs/place_bank_select.rst``, ``runs/clock_tree.rst``); sign-off
+       ``electrical`` and ``slack``
    * - R11
      - The locked cell limit of 60,000 is twice the planned 30,000, so a
        netlist of 90,000 cells would pass the size check.
