@@ -27,6 +27,9 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fa
 
 # FLOORPLAN
 export CORE_UTILIZATION = 52
+# Core height at the RTL freeze: 52% of (3,223,608 um2 of macros + 670,355 um2
+# of synthesized cells as scan flops) over the 3,418.08 um macro-row width.
+export FROZEN_CORE_HEIGHT = 2192.40
 export MACRO_HALO = 10
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2

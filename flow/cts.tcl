@@ -28,6 +28,63 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
+proc net_driver {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return "NULL"
+}
+
+# OUTLYING SINKS
+# The tree builder hangs a few isolated registers straight on a trunk net,
+# up to 900 um from its driver, where the clock pin slews at up to 400 ps.
+# Each one moves to the nearest leaf of the same tree that still has room.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+set outliers 0
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set driver [net_driver [$clock_pin getNet]]
+    if {$driver eq "NULL" || ![regexp {^clkbuf_[0-9_]+_(.*)$} [[$driver getInst] getName] -> tree]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < 150 * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    set best "NULL"
+    set nearest ""
+    foreach leaf $leaves {
+        set leaf_net [[$leaf findITerm X] getNet]
+        if {[llength [$leaf_net getITerms]] > 6 || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf getName] -> leaf_tree] ||
+            $leaf_tree ne $tree} {
+            continue
+        }
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set best $leaf_net
+        }
+    }
+    if {$best ne "NULL"} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr outliers
+    }
+}
+puts "Outlying clock sinks moved to a leaf: $outliers"
+
 # MACRO CLOCK LEAVES
 # Each SRAM gets a leaf buffer of its own, a twin of the buffer one level
 # above the leaf that clocks most of its capture registers, and driven from
@@ -65,15 +122,6 @@ proc capture_registers {macro} {
         set frontier [lsort -unique $next]
     }
     return [lsort -unique $found]
-}
-
-proc net_driver {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return "NULL"
 }
 
 # A leaf qualifies if buffers alone lead back to the SRAM's own clock net, so

@@ -53,6 +53,12 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_area [expr {($macro_area + $cell_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
+# From the RTL freeze on, the outline is the one derived at the freeze, so
+# later netlist changes move the utilization, not the die.
+if {[info exists ::env(FROZEN_CORE_HEIGHT)]} {
+    set core_height $::env(FROZEN_CORE_HEIGHT)
+}
+
 # The margins keep the core on the site and row grids and on both track
 # pitches (0.48 um and 0.42 um).
 set margin_x 10.08

@@ -75,6 +75,13 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
     > $reports/5_1_hold.rpt
 report_tns
 
+# Detailed routing starts only with setup nearly met, because a repair after
+# it costs another detailed route of about 20 minutes.
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
+if {$worst_setup < -0.3} {
+    error [format "setup at global route is %.3f ns, too far from met for detailed routing" $worst_setup]
+}
+
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 

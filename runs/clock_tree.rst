@@ -108,3 +108,37 @@ The remaining hold miss (``u_interpolator.stage_last[5]`` to
 ``u_voxel_output.ENTRY[6].first``) is left to the repair at global route.
 ``report_clock_skew`` adds up corners and reads 2.65 ns for core_clk, so the
 table above is taken from the register arrivals instead.
+
+Not checked at this stage: clock pin slew. Sign-off later found 23 register
+clock pins over 150 ps at typical (``runs/signoff_first.rst``).
+
+Outlying sinks
+--------------
+
+Sign-off's worst clock pins were registers that the tree builder had hung
+straight on trunk nets, up to 900 um from the driver. The stage now moves
+every register more than 150 um from its clock driver to the nearest leaf of
+the same tree with room, which took 13 registers. Through global route, with
+typical Liberty and global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global route
+     - signed-off flow
+     - with the outliers moved
+   * - worst register clock slew, typ
+     - 881 ps (``pass_out_data[9]``)
+     - 321 ps (``transport_data[84]``)
+   * - clock pins over 150 ps
+     - 21
+     - 14
+   * - core_clk setup, slow
+     - +0.227 ns
+     - +0.610 ns
+   * - core_clk hold, fast
+     - +0.039 ns
+     - +0.034 ns
+
+This change was not carried through detailed routing and sign-off. The pins
+that remain are the gated interpolator transport leaves.

@@ -23,9 +23,11 @@ core reset net::
 The placement stage now moves each macro's merge gates and capture flops
 after global placement to the middle of its pin edge, under A_CLK, and the
 chains are stitched afterwards (``flow/bank_select.tcl``). The first try of
-this left the placer's buffers where they were. Buffers stranded 1.5 mm
-away turned the worst bank select to -0.380 ns, and the same happened to
-the pass-through stage 2, whose output ran west across the die and back
+this moved the placer's buffers behind the pair gates along with the merge
+gates. Two of them then sat in series beside the capture flop and cost
+0.47 ns, and the worst bank select fell to -0.380 ns. The pass-through
+stage 2, moved to the east edge by ``flow/pass_through.tcl``, kept its
+buffers in the west, so its output ran across the die and back
 (-0.601 ns). The buffers behind the pair gates are now removed before the
 move and repair buffers the short wires afresh. The pass-through buffers
 go to the edge with their flops.

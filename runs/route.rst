@@ -50,6 +50,9 @@ Result
      - +0.117
      - +0.117
 
+The stage stops before detailed routing if setup at global route is worse
+than -0.3 ns (added after this run, which it would have passed).
+
 Detailed route converged in seven iterations (12,735, 1,522, 1,105, 9, 2, 2
 and 0 violations) in 13 minutes on eight threads. The antenna check then
 found 18 nets, which took 25 diodes and a second, shorter detailed route
@@ -58,5 +61,7 @@ with 295,375 vias, and no signal wire is above Metal5. The whole stage took
 30 minutes.
 
 Not checked here: timing on extracted parasitics, which the sign-off run
-reports. The stage's own extraction in ``flow/finish.tcl`` gave implausible
-wire loads (0 fF on a 380 um scan net) and is not used for any figure.
+reports. A first version of ``flow/finish.tcl`` extracted in the same
+session with both corners loaded. It gave no wire load at all on routed
+nets (0 fF on a 380 um scan net) and a hold miss of -0.62 ns at slow where
+sign-off reads -0.15 ns, so the finishing stage no longer reports timing.

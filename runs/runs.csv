@@ -4,3 +4,7 @@ place_lanes6,095e687,placement,-0.460,-2.86,4.177,-0.53,,,670355,52.69,bank-sele
 place_kit_select,a63900f,placement,0.132,0.00,3.933,,,,707736,52.55,bank select met with ideal clocks; capture flops of five macros 430 um to 1.67 mm from A_CLK
 place_bank_select,a041d91,placement,0.555,0.00,3.933,,,,708681,52.56,merge gates and capture flops moved beside A_CLK; placer buffers behind the pair gates removed
 cts,a041d91,clock tree,0.667,0.00,4.048,-0.017,,,787157,53.61,setup repaired with scan pins held; core_clk latency 3.12 to 3.93 ns at slow
+route_first,a041d91,global route,0.462,0.00,3.808,-0.171,0,,,,hold repaired once before the incremental route; scan_in and pass-through hold missed at fast
+route,a041d91,detailed route,0.227,0.00,3.810,0.039,0,0,800613,53.79,timing at global route; hold repaired twice and again after the incremental route; 0 antenna nets
+signoff_first,a041d91,sign-off,-0.172,-1.36,4.282,-0.153,0,,800613,53.79,clock pin slew 392.8 ps on 23 pins; hold misses on 123 endpoints at fast; drc and lvs see runs/signoff_first.rst
+cts_outliers,a041d91,global route,0.610,0.00,3.816,0.034,0,,,,trial: 13 outlying clock sinks moved to a leaf; worst clock pin slew at typ 881 to 321 ps; not detail-routed
