@@ -229,6 +229,7 @@ if {[llength $row_bottoms] == 3} {
 # ROUTING LAYERS
 set tech [[ord::get_db] getTech]
 set top_signal [[$tech findLayer Metal5] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         foreach swire [$net getSWires] {
@@ -246,9 +247,10 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top_signal} {
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} {
             fail "signal net [$net getName] is routed on [$layer getName]"
             break
         }
@@ -306,7 +308,7 @@ proc next_in_chain {net depth} {
             return [list port [$bterm getName]]
         }
     }
-    if {$depth > 8} {
+    if {$depth > 16} {
         return {}
     }
     foreach pin [$net getITerms] {
@@ -316,7 +318,9 @@ proc next_in_chain {net depth} {
     }
     foreach pin [$net getITerms] {
         set inst [$pin getInst]
-        if {[[$pin getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        # Hold repair puts delay cells into the chains as well as buffers.
+        if {[[$pin getMTerm] getName] eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
             set found [next_in_chain [[$inst findITerm X] getNet] [expr {$depth + 1}]]
             if {[llength $found]} {
                 return $found

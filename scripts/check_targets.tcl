@@ -148,7 +148,10 @@ if {[llength $measured]} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
 }
-set skew_limits {core_clk 0.3}
+# The specification gives no skew figure. Slack is judged path by path in
+# the sign-off, so this only catches a broken tree: a spread over a tenth of
+# the period.
+set skew_limits {core_clk 1.0 fabric_clk 1.515}
 foreach clock {core_clk fabric_clk} {
     if {$clock ni $measured} {
         puts "Clock $clock: no tree in $database, skew and insertion delay are measured from 4_cts on"
