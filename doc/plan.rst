@@ -443,3 +443,13 @@ Timing budget
 
 Placed timing at slow, with scan flops, clock gates, OCV and uncertainty in,
 must come within 5% of the period (-0.5 ns) before the RTL freezes.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a63900f, the last change to ``rtl/``. The first
+whole sign-off run of the routed block found no miss whose cause lies in
+the RTL (``runs/signoff_first.rst``). From now on an RTL change needs a
+reason from a report, a review or a failing test. The outline derived above
+(3,418.08 x 2,192.40 um) is fixed in the flow settings from the freeze on,
+and the placed cell area at the freeze, 708,681 um2, gives 52.56%.
