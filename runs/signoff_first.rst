@@ -104,8 +104,8 @@ round after the move and again at global route is the fix.
 rtl. ``design.json`` declares ``fabric_rst_n`` with ``"sync": true``, for its
 synchronous release, while the registers take it on their asynchronous reset
 pins as the plan specifies. The declaration has to change, not the layout,
-and now reads ``"sync": false``; the rerun of ``rtl`` is in the record of the
-next round.
+and now reads ``"sync": false``. A rerun of ``rtl`` alone on the same
+netlist then passed every item, and only asked for the pending row to go.
 
 Own checks on the routed database: ``scan-sim`` and ``xcheck`` pass, and
 ``check-floorplan`` passes on the placed database. ``targets`` fails on

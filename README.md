@@ -18,7 +18,8 @@ port and register reference `doc/interface.rst`, and the integration notes
 The design is **not signed off**. The routed block's first whole sign-off
 run (`runs/signoff_first.rst`, flow of commit a041d91, RTL of a63900f)
 passed 22 checks and failed electrical, slack, clocks and rtl; drc did not
-finish. Every miss is a row in `signoff/pending`. Other figures come from
+finish. The rtl miss was a wrong reset declaration in `design.json`, and a
+rerun of that check after the fix passed (`--only rtl`, commit ec4d389). Every miss is a row in `signoff/pending`. Other figures come from
 the runs named, listed in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
@@ -60,8 +61,6 @@ Open:
   The clock-stage change for the slew is written but not routed yet.
 - DRC has not been judged, and `make signoff` has not yet run end to end
   from a clean checkout (each stage was run in turn).
-- The `rtl` check's fabric reset item needs a rerun after the
-  declaration fix in `design.json`.
 - The hand-off views (`make handoff`) and the ring-down ECO.
 
 ## Building and testing
