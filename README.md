@@ -19,7 +19,7 @@ The design is **not signed off**. The routed block's first whole sign-off
 run (`runs/signoff_first.rst`, flow of commit a041d91, RTL of a63900f)
 passed 22 checks and failed electrical, slack, clocks and rtl; drc did not
 finish. The rtl miss was a wrong reset declaration in `design.json`, and a
-rerun of that check after the fix passed (`--only rtl`, commit ec4d389). Every miss is a row in `signoff/pending`. Other figures come from
+rerun of that check after the fix passed (`--only rtl`, commit 7295401). Every miss is a row in `signoff/pending`. Other figures come from
 the runs named, listed in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
