@@ -14,7 +14,7 @@ OPENROAD := openroad -threads 8 -no_init -exit
 export QT_QPA_PLATFORM := offscreen
 LOGS := $(FLOW_DIR)/logs
 
-.PHONY: flow synth floorplan scan pdn place cts route finish gds signoff check-floorplan check-floorplan-selftest \
+.PHONY: flow synth floorplan scan pdn place cts route eco finish gds signoff check-floorplan check-floorplan-selftest \
 	ci ci-flow clean-flow
 
 # STAGES
@@ -27,6 +27,7 @@ pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -46,18 +47,36 @@ $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl \
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/rc.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl \
 		constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/3_place.png' | $(OPENROAD) > $(LOGS)/3_place_image.log 2>&1
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/reset_release.tcl constraints/func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
-$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/reset_release.tcl
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_route.odb flow/finish.tcl
+# Post-route repair on extracted parasitics. Each corner's SPEF is the one
+# extraction with capacitance scaled as sign-off's extraction corners scale
+# it (C_UNIT 1.12 at slow, 0.88 at fast).
+define extract_corners
+	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2).spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(notdir $(2))_extract.log
+	grep -q '^\*C_UNIT 1 PF$$' $(2).spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(2).spef > $(2).slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(2).spef > $(2).fast.spef
+endef
+
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/grt_setup.tcl \
+		flow/rc.tcl flow/reset_release.tcl
+	$(call extract_corners,$<,$(FLOW_DIR)/5_2_route)
+	ECO_IN=$< ECO_OUT=$@.new ECO_SPEF=$(FLOW_DIR)/5_2_route ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+	$(call extract_corners,$@.new,$(FLOW_DIR)/5_3_eco)
+	ECO_OUT=$@.new ECO_SPEF=$(FLOW_DIR)/5_3_eco $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(LOGS)/5_3_eco_report.log
+	mv $@.new $@
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/6_final.png' | $(OPENROAD) > $(LOGS)/6_final_image.log 2>&1
 
@@ -191,8 +210,11 @@ HANDOFF_DIR := $(CURDIR)/build/handoff
 .PHONY: handoff
 handoff: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
+	$(call extract_corners,$(FLOW_DIR)/6_final.odb,$(FLOW_DIR)/6_final)
+	cp $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final.typ.spef
 	for corner in slow typ fast; do \
 		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(FLOW_DIR)/6_final.odb \
+		HANDOFF_SPEF=$(FLOW_DIR)/6_final.$$corner.spef \
 			$(OPENROAD) flow/handoff.tcl > $(LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(FLOW_DIR)/6_final.gds $(HANDOFF_DIR)/volume_assembler.gds

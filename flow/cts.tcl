@@ -2,7 +2,7 @@ source flow/corners.tcl
 read_db $::env(FLOW_DIR)/3_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports

@@ -24,10 +24,10 @@ set ::handoff_view 1
 read_sdc constraints/func.sdc
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $out/volume_assembler_$corner.spef
-read_spef $out/volume_assembler_$corner.spef
+# The corner's copy of the one extraction, scaled as sign-off scales it
+# (Makefile, extract_corners).
+read_spef $::env(HANDOFF_SPEF)
+file copy -force $::env(HANDOFF_SPEF) $out/volume_assembler_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name volume_assembler_$corner $out/volume_assembler_$corner.lib

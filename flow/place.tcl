@@ -3,10 +3,41 @@ read_db $::env(FLOW_DIR)/2_3_pdn.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::scan_pins_free 1
 read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
+
+# EDGE SLOTS
+# A macro 20 um from the core's edge leaves a slot of 10 um beside its halo,
+# whose cells can be reached only along the slot: cells placed there by the
+# repair overflowed global routing. Slots under 30 um are blocked.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set slot_limit [ord::microns_to_dbu 30]
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set slots 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+    set edges [list \
+        [list [expr {$x0 - [$core xMin]}] [$core xMin] [expr {$y0 - $halo}] $x0 [expr {$y1 + $halo}]] \
+        [list [expr {[$core xMax] - $x1}] $x1 [expr {$y0 - $halo}] [$core xMax] [expr {$y1 + $halo}]] \
+        [list [expr {$y0 - [$core yMin]}] [expr {$x0 - $halo}] [$core yMin] [expr {$x1 + $halo}] $y0] \
+        [list [expr {[$core yMax] - $y1}] [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [$core yMax]]]
+    foreach edge $edges {
+        lassign $edge gap bx0 by0 bx1 by1
+        if {$gap > 0 && $gap < $slot_limit} {
+            odb::dbBlockage_create $block [expr {max($bx0, [$core xMin])}] [expr {max($by0, [$core yMin])}] \
+                [expr {min($bx1, [$core xMax])}] [expr {min($by1, [$core yMax])}]
+            incr slots
+        }
+    }
+}
+puts "Edge slots: $slots placement blockages"
 
 # GLOBAL PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
@@ -24,9 +55,11 @@ source flow/scan_chains.tcl
 source flow/spares.tcl
 
 # REPAIR
+# Design rules with a margin: Liberty allows slews up to 2.5 ns at the slow
+# corner, which are legal but slow, and routed wires only add load.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -1,7 +1,8 @@
 # Hold repair leaves removal checks alone, and the synchronized core reset
 # can reach some flops ahead of their clock at the fast corner. Delay cells
 # go at the root of the reset tree, where recovery has most of a period to
-# spare, until removal has the margin.
+# spare, until removal has the margin. An empty parasitics argument leaves
+# the new nets to the estimator that is already set (post-route repair).
 proc release_core_reset {margin parasitics} {
     set block [ord::get_db_block]
     set reset_root "NULL"
@@ -32,6 +33,8 @@ proc release_core_reset {margin parasitics} {
         }
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [$reset_root getName] \
             -buffer_name reset_delay_$index -net_name reset_delayed_$index
-        estimate_parasitics $parasitics
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
     }
 }

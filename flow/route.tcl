@@ -3,38 +3,34 @@ read_db $::env(FLOW_DIR)/4_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 set reports $::env(FLOW_DIR)/reports
 
 # GLOBAL ROUTE
-# Metal2 keeps most of its tracks for pin access and Metal3 half of them,
-# which more than halves the detailed route on this kit.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+source flow/grt_setup.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # TIMING REPAIR
+# Margins of 0.1 ns for setup and 0.08 ns for hold cover most of what the
+# extracted wires add; the post-route repair stage mends the rest.
 # Setup with the scan pins held, and hold both with them free and held. The
 # port budgets follow a mean clock arrival that moves a little between the
 # two readings, and shift paths are seen only with the pins free.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 set ::scan_pins_free 1
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 unset ::scan_pins_free
 read_sdc constraints/func.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 
 # RESET RELEASE
 source flow/reset_release.tcl
@@ -51,7 +47,7 @@ check_placement -verbose
 # The incremental route moves clock wires too, which shifts fast-corner hold
 # by up to 0.15 ns, so hold gets a second round on the new wires.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.08
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt

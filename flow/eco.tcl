@@ -1,0 +1,343 @@
+# POST-ROUTE REPAIR
+# Repairs timing, design rules and clock-pin slew on the routed block with
+# the parasitics of the kit's extraction rules (flow/extract.tcl), the same
+# rules and corner scaling that sign-off extracts with, then routes only the
+# nets whose pins changed. Global-route estimates read setup about 0.4 ns and
+# hold about 0.2 ns better than the extraction on this block, so repair at
+# global route alone leaves misses that only show here.
+# Unchanged cells stay where they are: they are locked around legalization.
+source flow/corners.tcl
+source flow/reset_release.tcl
+set in_db $::env(ECO_IN)
+set out_db $::env(ECO_OUT)
+set spef_prefix $::env(ECO_SPEF)
+set reports $::env(FLOW_DIR)/reports
+set round $::env(ECO_ROUND)
+
+read_db $in_db
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/rc.tcl
+set block [ord::get_db_block]
+
+proc read_extracted {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::spef_prefix.$corner.spef
+    }
+}
+read_extracted
+
+proc worst {corner delay} {
+    get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack
+}
+proc report_worst {label} {
+    foreach corner {slow fast} {
+        puts [format "ECO %s %-8s %-5s setup %8.3f ns  hold %8.3f ns" $::round $label $corner \
+            [worst $corner max] [worst $corner min]]
+    }
+}
+report_worst before
+
+# SNAPSHOT
+# Each instance's master, place and status, and each net's pins, so that
+# what the repair changed is known afterwards.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+    dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] [$inst getPlacementStatus]]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_net [$net getName] [net_pins $net]
+    }
+}
+
+# GLOBAL ROUTE
+# The router follows the edits from here and routes the changed nets at the
+# end. Its global routes are not kept in the database, so no edit below may
+# remove a buffer, which would need the routes of both nets.
+source flow/grt_setup.tcl
+global_route -start_incremental
+
+# REPAIR
+# Every fix is chosen by timing on the extracted parasitics. The resizer's
+# own repair commands re-estimate every net from its placement, which reads
+# the long transport and enable nets up to half lighter than the extraction,
+# so the fixes here are made one by one, with the timer read after each.
+
+# CLOCK-PIN SLEW
+# Sign-off holds clock-pin slew to 150 ps at the typical corner, which is
+# about 0.8 of the slow corner's. A clock buffer whose sinks slew over
+# 160 ps at slow takes the next size up. This goes first, since it moves
+# clock arrivals.
+set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized_clock 0
+set slow_clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set worst_slew 0.0
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst_slew <= 0.16 || $driver eq "NULL"} {
+        continue
+    }
+    incr slow_clock_nets
+    set master [[$driver getMaster] getName]
+    set index [lsearch $clock_sizes $master]
+    if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+        replace_cell [$driver getName] [lindex $clock_sizes [expr {$index + 1}]]
+        incr resized_clock
+        puts [format "Clock slew: %s %.3f ns at slow, %s to %s" [$net getName] $worst_slew $master \
+            [lindex $clock_sizes [expr {$index + 1}]]]
+    } else {
+        puts [format "Clock slew: %s %.3f ns at slow, driver %s left as it is" [$net getName] $worst_slew $master]
+    }
+}
+puts "Clock slew: $slow_clock_nets clock nets over 160 ps at slow, $resized_clock drivers resized"
+
+# HEAVY NETS
+# Liberty allows 300 fF on most outputs and slews up to 2.5 ns at the slow
+# corner, which is legal but slow. A weak driver (size 1 or 2, a flop among
+# them) counts as heavy from 200 fF or a 0.75 ns slew at slow (limits of
+# this session only); any driver over its Liberty limit does too. A buffer
+# or inverter takes the next fitting size, any other driver gets a
+# sg13g2_buf_8 right behind it, which takes all its loads. Tie cells and
+# the delay cells of hold repair are left alone in the first pass.
+proc violating_drivers {} {
+    set channel [file tempfile temp_name]
+    close $channel
+    report_check_types -max_slew -max_capacitance -violators > $temp_name
+    set channel [open $temp_name]
+    set text [read $channel]
+    close $channel
+    file delete $temp_name
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set db_net [$block findNet [get_full_name $net]]
+        if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
+            continue
+        }
+        foreach iterm [$db_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [[$iterm getInst] getName] [$db_net getName]
+            }
+        }
+    }
+    return $drivers
+}
+set heavy_fixed 0
+foreach pass {weak limit} {
+    if {$pass eq "weak"} {
+        set_max_capacitance 0.2 [current_design]
+        set_max_transition 0.75 [current_design]
+    } else {
+        set_max_capacitance 1000 [current_design]
+        set_max_transition 1000 [current_design]
+    }
+    dict for {inst_name net_name} [violating_drivers] {
+        set inst [$block findInst $inst_name]
+        set master [[$inst getMaster] getName]
+        if {$pass eq "weak" && (![regexp {_[12]$} $master] || [regexp {tie|dlygate} $master])} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_(1|2|4|8)$} $master -> kind size]} {
+            set new_size [expr {$size < 8 ? 8 : 16}]
+            replace_cell $inst_name sg13g2_${kind}_$new_size
+            puts "Heavy net ($pass): $net_name, $inst_name $master to sg13g2_${kind}_$new_size"
+        } elseif {![regexp {_16$} $master]} {
+            insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$heavy_fixed \
+                -net_name eco_drive_net_$heavy_fixed
+            puts "Heavy net ($pass): $net_name, sg13g2_buf_8 behind $inst_name ($master)"
+        } else {
+            puts "Heavy net ($pass): $net_name, driver $inst_name ($master) left as it is"
+            continue
+        }
+        incr heavy_fixed
+    }
+}
+puts "Heavy nets: $heavy_fixed fixes"
+
+# HOLD
+# Each endpoint under 30 ps of hold slack at slow or fast gets a delay cell
+# in front of it, the smallest that makes its hold without taking its setup
+# under 0.1 ns, with the scan pins free and held.
+proc endpoint_slack {pin delay corner} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [get_property $path slack]
+}
+proc hold_endpoints {margin} {
+    set ends {}
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
+                -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [lsort -unique $ends]
+}
+set delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_fixed 0
+set hold_left {}
+foreach scan_free {1 0} {
+    if {$scan_free} {
+        set ::scan_pins_free 1
+    } else {
+        unset -nocomplain ::scan_pins_free
+    }
+    read_sdc constraints/func.sdc
+    foreach round_pass {1 2 3} {
+        set ends [hold_endpoints 0.03]
+        if {[llength $ends] == 0} {
+            break
+        }
+        foreach end $ends {
+            set pin [get_pins -quiet $end]
+            if {$pin eq ""} {
+                continue
+            }
+            set hold [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast])}]
+            if {$hold >= 0.03} {
+                continue
+            }
+            set setup [endpoint_slack $pin max slow]
+            set name eco_hold_$hold_fixed
+            set placed 0
+            foreach cell $delay_cells {
+                if {!$placed} {
+                    insert_buffer -load_pins $pin -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+                    # The new cell is the endpoint's driver now; the tool may
+                    # have added a number to the name.
+                    set name [get_full_name [get_cells -of_objects [get_pins -of_objects \
+                        [get_nets -of_objects $pin] -filter "direction == output"]]]
+                    set placed 1
+                } else {
+                    replace_cell $name $cell
+                }
+                set new_hold [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast])}]
+                set new_setup [endpoint_slack $pin max slow]
+                if {$new_hold >= 0.03 || $new_setup < 0.1} {
+                    break
+                }
+            }
+            if {$new_setup < 0.1 && $setup >= 0.1} {
+                set smaller [lindex $delay_cells [expr {max(0, [lsearch $delay_cells $cell] - 1)}]]
+                replace_cell $name $smaller
+                set cell $smaller
+                set new_hold [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast])}]
+            }
+            puts [format "Hold: %s %.3f to %.3f ns with %s (setup %.3f)" $end $hold $new_hold $cell \
+                [endpoint_slack $pin max slow]]
+            incr hold_fixed
+        }
+    }
+}
+unset -nocomplain ::scan_pins_free
+read_sdc constraints/func.sdc
+puts "Hold: $hold_fixed delay cells, endpoints under 30 ps now: [llength [hold_endpoints 0.03]]"
+release_core_reset 0.1 ""
+
+report_worst repaired
+
+# LEGALIZATION
+# Unchanged cells are locked, so only new and resized cells move.
+set moved_status [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_inst $name] \
+            && [lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        dict set moved_status $name PLACED
+    }
+}
+detailed_placement
+dict for {name status} $moved_status {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# CHANGED NETS
+# A net is rerouted when its pins changed, when one of its cells is new,
+# resized or moved, or when it is new.
+set changed_insts 0
+set dirty [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before_inst $name] && [lrange [dict get $before_inst $name] 0 2] eq $now} {
+        continue
+    }
+    incr changed_insts
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set dirty [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]} {
+        dict set dirty $name 1
+    }
+}
+puts "ECO $round: $changed_insts new, resized or moved instances, [dict size $dirty] nets to reroute"
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/5_3_congestion_$round.rpt
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_3_route_drc_$round.rpt -verbose 1
+# On detailed routes, antenna repair takes one iteration.
+if {[check_antennas -report_file $reports/5_3_antennas_$round.rpt]} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $reports/5_3_route_drc_$round.rpt -verbose 1
+    check_antennas -report_file $reports/5_3_antennas_$round.rpt
+}
+global_connect
+write_db $out_db
