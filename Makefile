@@ -27,7 +27,7 @@ pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_3_eco.odb
+eco: $(FLOW_DIR)/5_4_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -62,21 +62,32 @@ $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/grt_setup.t
 # extraction with capacitance scaled as sign-off's extraction corners scale
 # it (C_UNIT 1.12 at slow, 0.88 at fast).
 define extract_corners
-	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2).spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/$(notdir $(2))_extract.log
-	grep -q '^\*C_UNIT 1 PF$$' $(2).spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(2).spef > $(2).slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(2).spef > $(2).fast.spef
+	EXTRACT_DB=$(1) EXTRACT_SPEF=$(2).spef $(OPENROAD) flow/extract.tcl > $(LOGS)/$(notdir $(2))_extract.log 2>&1 \
+		&& grep -q '^\*C_UNIT 1 PF$$' $(2).spef \
+		&& sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(2).spef > $(2).slow.spef \
+		&& sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(2).spef > $(2).fast.spef
 endef
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/grt_setup.tcl \
-		flow/rc.tcl flow/reset_release.tcl
-	$(call extract_corners,$<,$(FLOW_DIR)/5_2_route)
-	ECO_IN=$< ECO_OUT=$@.new ECO_SPEF=$(FLOW_DIR)/5_2_route ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
-	$(call extract_corners,$@.new,$(FLOW_DIR)/5_3_eco)
-	ECO_OUT=$@.new ECO_SPEF=$(FLOW_DIR)/5_3_eco $(OPENROAD) flow/eco_report.tcl 2>&1 | tee $(LOGS)/5_3_eco_report.log
-	mv $@.new $@
+# Two rounds: the second mends what the first one's legalization and new
+# wires moved, on a fresh extraction.
+ECO_INPUTS := flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl
+define eco_round
+	test $(basename $(1)).fast.spef -nt $(1) || $(strip $(call extract_corners,$(1),$(basename $(1))))
+	ECO_IN=$(1) ECO_OUT=$(2).new ECO_SPEF=$(basename $(1)) ECO_ROUND=$(3) $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(LOGS)/5_eco_$(3).log
+	$(call extract_corners,$(2).new,$(basename $(2)))
+	ECO_OUT=$(2).new ECO_SPEF=$(basename $(2)) ECO_ROUND=$(3) $(OPENROAD) flow/eco_report.tcl 2>&1 \
+		| tee $(LOGS)/5_eco_report_$(3).log
+	mv $(2).new $(2)
+endef
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUTS)
+	$(call eco_round,$<,$@,1)
+
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO_INPUTS)
+	$(call eco_round,$<,$@,2)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_eco.odb flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/6_final.png' | $(OPENROAD) > $(LOGS)/6_final_image.log 2>&1
 

@@ -180,8 +180,11 @@ foreach pass {weak limit} {
             replace_cell $inst_name sg13g2_${kind}_$new_size
             puts "Heavy net ($pass): $net_name, $inst_name $master to sg13g2_${kind}_$new_size"
         } elseif {![regexp {_16$} $master]} {
+            # At the driver, so that the driver's own net stays short.
+            lassign [$inst getLocation] x y
             insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name eco_drive_$heavy_fixed \
-                -net_name eco_drive_net_$heavy_fixed
+                -net_name eco_drive_net_$heavy_fixed \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
             puts "Heavy net ($pass): $net_name, sg13g2_buf_8 behind $inst_name ($master)"
         } else {
             puts "Heavy net ($pass): $net_name, driver $inst_name ($master) left as it is"
@@ -329,15 +332,19 @@ foreach name [dict keys $dirty] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -congestion_report_file $reports/5_3_congestion_$round.rpt
+global_route -end_incremental -congestion_report_file $reports/5_eco_${round}_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/5_3_route_drc_$round.rpt -verbose 1
-# On detailed routes, antenna repair takes one iteration.
-if {[check_antennas -report_file $reports/5_3_antennas_$round.rpt]} {
+detailed_route -output_drc $reports/5_eco_${round}_route_drc.rpt -verbose 1
+# On detailed routes, antenna repair takes one iteration, and the reroute
+# can break the rule on another net, so it gets up to three rounds.
+for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
+    if {![check_antennas -report_file $reports/5_eco_${round}_antennas.rpt]} {
+        break
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $reports/5_3_route_drc_$round.rpt -verbose 1
-    check_antennas -report_file $reports/5_3_antennas_$round.rpt
+    detailed_route -output_drc $reports/5_eco_${round}_route_drc.rpt -verbose 1
 }
+check_antennas -report_file $reports/5_eco_${round}_antennas.rpt
 global_connect
 write_db $out_db

@@ -9,7 +9,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF).$corner.spef
 }
 set reports $::env(FLOW_DIR)/reports
-set summary [open $reports/5_3_eco.rpt w]
+set summary [open $reports/5_eco_$::env(ECO_ROUND).rpt w]
 foreach corner {slow fast} {
     foreach delay {max min} {
         set paths [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
@@ -25,9 +25,9 @@ foreach corner {slow fast} {
     }
 }
 close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_3_eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_eco_$::env(ECO_ROUND).rpt
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 3 \
-    -fields {slew cap fanout} > $reports/5_3_setup.rpt
+    -fields {slew cap fanout} > $reports/5_eco_$::env(ECO_ROUND)_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 3 -format full_clock_expanded -digits 3 \
-    > $reports/5_3_hold.rpt
-puts [read [open $reports/5_3_eco.rpt]]
+    > $reports/5_eco_$::env(ECO_ROUND)_hold.rpt
+puts [read [open $reports/5_eco_$::env(ECO_ROUND).rpt]]

@@ -13,14 +13,17 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 
 # TIMING REPAIR
 # Margins of 0.1 ns for setup and 0.08 ns for hold cover most of what the
-# extracted wires add; the post-route repair stage mends the rest.
+# extracted wires add; the post-route repair stage mends the rest. Design
+# rules take no margin here: on global routes each repaired net is routed
+# again, and a 20% margin kept repair_design busy for over 20 minutes; the
+# placement stage and the post-route stage take the margins instead.
 # Setup with the scan pins held, and hold both with them free and held. The
 # port budgets follow a mean clock arrival that moves a little between the
 # two readings, and shift paths are seen only with the pins free.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design -slew_margin 20 -cap_margin 20
+repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 set ::scan_pins_free 1
