@@ -12,32 +12,32 @@ source flow/grt_setup.tcl
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # TIMING REPAIR
-# Margins of 0.1 ns for setup and 0.08 ns for hold cover most of what the
-# extracted wires add; the post-route repair stage mends the rest. Design
-# rules take no margin here: on global routes each repaired net is routed
-# again, and a 20% margin kept repair_design busy for over 20 minutes; the
-# placement stage and the post-route stage take the margins instead.
+# On this floorplan the global-route estimates read far worse than both the
+# placement estimates and the extraction: on one clock-tree database, -3.56 ns
+# setup and -1.54 ns hold before repair, against +0.41 ns and -0.02 ns on
+# placement estimates, and repair_design on them had not finished after 20
+# minutes. Repair here therefore reads placement estimates, with margins of
+# 0.1 ns for setup and 0.08 ns for hold, and the post-route stage repairs on
+# the extraction.
 # Setup with the scan pins held, and hold both with them free and held. The
 # port budgets follow a mean clock arrival that moves a little between the
 # two readings, and shift paths are seen only with the pins free.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 
 set ::scan_pins_free 1
 read_sdc constraints/func.sdc
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.08
 unset ::scan_pins_free
 read_sdc constraints/func.sdc
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.08
 
 # RESET RELEASE
 source flow/reset_release.tcl
-release_core_reset 0.1 -global_routing
+release_core_reset 0.1 -placement
 
 global_route -start_incremental
 detailed_placement
@@ -47,19 +47,13 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement -verbose
 
-# The incremental route moves clock wires too, which shifts fast-corner hold
-# by up to 0.15 ns, so hold gets a second round on the new wires.
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.08
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 check_antennas -report_file $reports/5_1_antennas.rpt
 global_connect
 
 write_db $::env(FLOW_DIR)/5_1_grt.odb
 
 # GLOBAL ROUTE REPORTS
+# On global-route estimates, for the record only (see above).
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     foreach clock {core_clk fabric_clk} {
@@ -74,11 +68,13 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format full_cloc
     > $reports/5_1_hold.rpt
 report_tns
 
-# Detailed routing starts only with setup nearly met, because a repair after
-# it costs another detailed route of about 20 minutes.
-set worst_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow] 0] slack]
+# Detailed routing starts only with setup nearly met on placement estimates,
+# because a repair after it costs another detailed route.
+estimate_parasitics -placement
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0] slack]
+puts [format "Placement estimates after global route: worst setup %.3f ns" $worst_setup]
 if {$worst_setup < -0.3} {
-    error [format "setup at global route is %.3f ns, too far from met for detailed routing" $worst_setup]
+    error [format "setup is %.3f ns, too far from met for detailed routing" $worst_setup]
 }
 
 # DETAILED ROUTE
