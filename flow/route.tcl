@@ -22,6 +22,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_cong
 # Setup with the scan pins held, and hold both with them free and held. The
 # port budgets follow a mean clock arrival that moves a little between the
 # two readings, and shift paths are seen only with the pins free.
+# The global router follows the repair from here, so that it knows the new
+# nets (without it, legalization crashed in the router's callback).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
@@ -39,7 +42,6 @@ repair_timing -hold -hold_margin 0.08
 source flow/reset_release.tcl
 release_core_reset 0.1 -placement
 
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
