@@ -13,6 +13,10 @@ ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -threads 8 -no_init -exit
 export QT_QPA_PLATFORM := offscreen
 LOGS := $(FLOW_DIR)/logs
+# Post-route repair rounds: one by default, for the session's time;
+# ECO_ROUNDS=2 adds the second.
+ECO_ROUNDS ?= 1
+ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),$(FLOW_DIR)/5_4_eco.odb,$(FLOW_DIR)/5_3_eco.odb)
 
 .PHONY: flow synth floorplan scan pdn place cts route eco finish gds signoff check-floorplan check-floorplan-selftest \
 	ci ci-flow clean-flow
@@ -27,7 +31,7 @@ pdn: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_4_eco.odb
+eco: $(ECO_LAST)
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -68,8 +72,8 @@ define extract_corners
 		&& sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(2).spef > $(2).fast.spef
 endef
 
-# Two rounds: the second mends what the first one's legalization and new
-# wires moved, on a fresh extraction.
+# A second round mends what the first one's legalization and new wires
+# moved, on a fresh extraction (ECO_ROUNDS=2).
 ECO_INPUTS := flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl
 define eco_round
 	test $(basename $(1)).fast.spef -nt $(1) || $(strip $(call extract_corners,$(1),$(basename $(1))))
@@ -87,8 +91,9 @@ $(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_2_route.odb $(ECO_INPUTS)
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO_INPUTS)
 	$(call eco_round,$<,$@,2)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_4_eco.odb flow/finish.tcl
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
+
+$(FLOW_DIR)/6_final.odb: $(ECO_LAST) flow/finish.tcl
+	FINISH_IN=$(ECO_LAST) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/6_final.png' | $(OPENROAD) > $(LOGS)/6_final_image.log 2>&1
 
 # The layer file finds its LEFs relative to the DEF's folder, so it is

@@ -1,5 +1,5 @@
 source flow/corners.tcl
-read_db $::env(FLOW_DIR)/5_4_eco.odb
+read_db $::env(FINISH_IN)
 
 # FILL
 # Plain fill only, because the kit's decap cells break M1.b beside some

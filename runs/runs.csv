@@ -9,3 +9,4 @@ route,a041d91,detailed route,0.227,0.00,3.810,0.039,0,0,800613,53.79,timing at g
 signoff_first,a041d91,sign-off,-0.172,-1.36,4.282,-0.153,0,,800613,53.79,clock pin slew 392.8 ps on 23 pins; hold misses on 123 endpoints at fast; drc and lvs see runs/signoff_first.rst
 cts_outliers,a041d91,global route,0.610,0.00,3.816,0.034,0,,,,trial: 13 outlying clock sinks moved to a leaf; worst clock pin slew at typ 881 to 321 ps; not detail-routed
 rtl_rerun,7295401,sign-off rtl,,,,,,,,,rtl passes with fabric_rst_n declared asynchronous; stale pending row removed
+drc_first,a041d91,sign-off drc,,,,,,0,,,main and extra decks: no marker; 8633 s on 6 cores

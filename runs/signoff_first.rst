@@ -129,3 +129,14 @@ Next round
   global route to 0.2 ns.
 - Setup: buffer the enable tree of ``u_drift_estimator.tap[1]``.
 - Electrical: repair_design after the bank-select move and at global route.
+
+DRC, run on its own
+-------------------
+
+``signoff run --only drc`` on the same GDS (flow of a041d91), with the kit's
+main and extra rule decks, took 8,633 s (2 h 24 min, 6 cores). Every deck
+reported no marker: front, back and wells in about 45 minutes, four of the
+six extra-rule decks within 65 minutes, and the other two (extra0, extra4)
+in about 2 h 20 min. The only failing item was the pending row, which no
+longer had anything under it. Density was not checked (the configuration
+does not ask for it).

@@ -50,10 +50,9 @@ to = ["u_register_file.status"]
 reason = "Held status snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
 
 [decks]
-# The kit's extra-rule decks take over 90 minutes each on this 7.5 mm2 die
-# (two of six had not finished after 90 minutes on the first routed layout,
-# the other four reported no marker), and a release run leaves them out above
-# 10,000 cells. The main decks run in full.
+# The kit's extra-rule decks took 2 h 24 min on this 7.5 mm2 die and
+# reported no marker on the first routed layout (runs/signoff_first.rst); a
+# release run leaves them out above 10,000 cells. The main decks run in full.
 extra_rules = false
 
 [[macro]]
