@@ -46,9 +46,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Repaired on the detailed routes only: on this floorplan, rerouting the
+# diode nets in the global router's repair had not ended after 30 minutes.
 check_placement -verbose
-
 check_antennas -report_file $reports/5_1_antennas.rpt
 global_connect
 
@@ -82,13 +82,16 @@ if {$worst_setup < -0.3} {
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_2_route_drc.rpt -drc_report_iter_step 10 -verbose 1
 
-# Rerouted nets can break the antenna rule again, so diodes and the router
-# get one more round.
-if {[check_antennas -report_file $reports/5_2_antennas.rpt]} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# On detailed routes antenna repair takes one iteration, and the reroute can
+# break the rule on another net, so it gets up to three rounds.
+for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
+    if {![check_antennas -report_file $reports/5_2_antennas.rpt]} {
+        break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_route -output_drc $reports/5_2_route_drc.rpt -verbose 1
-    check_antennas -report_file $reports/5_2_antennas.rpt
 }
+check_antennas -report_file $reports/5_2_antennas.rpt
 global_connect
 
 write_db $::env(FLOW_DIR)/5_2_route.odb
