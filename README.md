@@ -15,12 +15,22 @@ port and register reference `doc/interface.rst`, and the integration notes
 
 ## Targets and results
 
-The design is **not signed off**. The routed block's first whole sign-off
-run (`runs/signoff_first.rst`, flow of commit a041d91, RTL of a63900f)
-passed 22 checks and failed electrical, slack, clocks and rtl; drc did not
-finish. The rtl miss was a wrong reset declaration in `design.json`, and a
-rerun of that check after the fix passed (`--only rtl`, commit 7295401). Every miss is a row in `signoff/pending`. Other figures come from
-the runs named, listed in `runs/runs.csv`.
+The design is **not signed off**. The only whole sign-off run of the routed
+block is the first one (`runs/signoff_first.rst`, flow of commit a041d91,
+RTL of a63900f): it passed 22 checks and failed electrical, slack, clocks
+and rtl. The rtl miss was a wrong reset declaration in `design.json`, and a
+rerun of that check after the fix passed (`--only rtl`, commit 7295401).
+DRC, run on its own on the same GDS with the main and extra rule decks,
+reported no marker (`runs/signoff_first.rst`). Every miss of that run that
+still stands is a row in `signoff/pending`.
+
+The flow has since been reworked to close those misses (a post-route repair
+stage on extracted parasitics, estimates held to the extraction, blocked
+edge slots; `runs/flow_rework.rst`, `runs/eco.rst`), and `make signoff` of
+the reworked flow from a clean checkout has not yet completed: two clean
+runs stopped in the routing stage, and each stop led to a change
+(`runs/flow_rework.rst`). The figures below are from the first run unless a
+row says otherwise; the runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -34,7 +44,7 @@ the runs named, listed in `runs/runs.csv`.
 | outline | near 1.6:1 | 3,418.08 x 2,192.40 um core, 1.56 | `place_bank_select` (a041d91) |
 | static IR drop | 3% per rail | passed (`ir`) | `signoff_first` (a041d91) |
 | routing, antennas, LVS | clean | passed, 0 router violations | `signoff_first` (a041d91) |
-| DRC | clean | not finished | `signoff_first` (a041d91) |
+| DRC | clean | no marker, main and extra decks | `drc_first` (a041d91) |
 | coverage | 90% lines and branches | 99.4% lines, 98.6% branches | `mutants` (4e3fe52) |
 | mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | `mutants` (6cff2e8) |
 
@@ -50,17 +60,24 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to a routed GDS on the planned floorplan, with eight scan chains, the
   Metal5 macro grid and the ECO spares.
-- The project's own checks pass on the routed database: scan shift through
-  all eight chains (`make scan-sim`), the four-state reset check (`make
-  xcheck`), and the floorplan and pass-through targets (`make targets`).
+- The project's own checks pass on the first routed database: scan shift
+  through all eight chains (`make scan-sim`), the four-state reset check
+  (`make xcheck`), and the floorplan and pass-through targets (`make
+  targets`).
+- DRC of the first routed layout (main and extra decks, no marker).
 
 Open:
 
 - Hold at every corner, ten setup endpoints, clock-pin slew on 23 pins and
-  the electrical limits on the bank-select transport (`signoff/pending`).
-  The clock-stage change for the slew is written but not routed yet.
-- DRC has not been judged, and `make signoff` has not yet run end to end
-  from a clean checkout (each stage was run in turn).
+  the electrical limits on the bank-select transport, as the first run
+  found them (`signoff/pending`). The reworked flow addresses each of them
+  but has not been signed off.
+- `make signoff` has not yet run end to end from a clean checkout.
+- Sign-off runs the kit's main DRC decks only (`[decks] extra_rules =
+  false`, with its reason in `signoff/volume_assembler.toml`); a release run
+  leaves the extra decks out at this size too.
+- The `record` check needs `runs/signoff.csv`, which a whole run with
+  `--record` writes; none has been recorded yet.
 - The hand-off views (`make handoff`) and the ring-down ECO.
 
 ## Building and testing
@@ -74,7 +91,7 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,mutants`, and the flow through placement with `signoff --early` and the floorplan check |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
-| `make gds` | every stage on to the routed database and GDS |
+| `make gds` | every stage on to the routed database and GDS, with one post-route repair round (`ECO_ROUNDS=2` for two) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF per corner, and SDC |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
