@@ -126,6 +126,25 @@ puts "Clock slew: $slow_clock_nets clock nets over 160 ps at slow, $resized_cloc
 # or inverter takes the next fitting size, any other driver gets a
 # sg13g2_buf_8 right behind it, which takes all its loads. Tie cells and
 # the delay cells of hold repair are left alone in the first pass.
+# The timer prints bus bits plain (g_slot[2]) where the database keeps them
+# escaped (g_slot\[2\]), and get_pins reads brackets as a pattern, so a
+# printed pin name is looked up in the database, both ways.
+proc find_iterm {pin_name} {
+    set block [ord::get_db_block]
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+        return "NULL"
+    }
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        return "NULL"
+    }
+    return [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+}
 proc violating_drivers {} {
     set channel [file tempfile temp_name]
     close $channel
@@ -140,15 +159,11 @@ proc violating_drivers {} {
         if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
             continue
         }
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} {
+        set iterm [find_iterm $pin_name]
+        if {$iterm eq "NULL"} {
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} {
-            continue
-        }
-        set db_net [$block findNet [get_full_name $net]]
+        set db_net [$iterm getNet]
         if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK" || [$db_net isSpecial]} {
             continue
         }

@@ -46,3 +46,51 @@ The 20 um slots between the macros and the core's edges are blocked from
 4747e13 on. Before that, the new placement overflowed global route at 339
 places, all beside the ends of the middle macro row, where repair buffers
 and port buffers had been placed in the slots.
+
+Routed block of 2a95334 (clock-tree database of the clean run of 42861f6)
+-------------------------------------------------------------------------
+
+``make gds`` from that clock-tree database, in the working build: global
+route 0 overflow after 40 extra iterations, 288 hold buffers on placement
+estimates, detailed route 0 violations after 27 minutes, 237 antenna nets
+mended in three rounds (0 left).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup slow
+     - hold slow
+     - hold fast
+   * - placement estimates after global route
+     - +0.225 ns
+     -
+     -
+   * - global-route estimates after global route (core_clk)
+     - -6.190 ns
+     - -0.712 ns
+     - -0.787 ns
+   * - extraction of the routed block (post-route stage, before repair)
+     - -7.450 ns
+     - -1.289 ns
+     - -0.773 ns
+   * - the post-route stage's own reading after its repair
+     - -7.450 ns
+     - +0.112 ns
+     - +0.023 ns
+
+So on this placement the global-route estimates were close to the
+extraction, and the placement estimates were not: the worst paths run
+through drift-estimator slot registers whose nets the router detours
+(0.63 pF on one ``slot_value`` output, a 7.7 ns slew behind an a21oi_1).
+The route stage's switch to placement estimates hid them. The post-route
+stage buffered 753 heavy nets but none of those: it looked printed pin
+names up with ``get_pins``, which missed names with bus-bit brackets. The
+lookup now goes through the database (``find_iterm`` in
+``flow/eco.tcl``); that fix has not been run in the flow yet.
+
+Next: find why the global router detours the drift-estimator nets (the
+west end of channel B, beside the two profile macros, needs about 40 extra
+congestion iterations on this outline against 15 on the first one), and
+repair on global-route estimates again once the placement routes without
+detours.
