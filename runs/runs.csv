@@ -10,3 +10,4 @@ signoff_first,a041d91,sign-off,-0.172,-1.36,4.282,-0.153,0,,800613,53.79,clock p
 cts_outliers,a041d91,global route,0.610,0.00,3.816,0.034,0,,,,trial: 13 outlying clock sinks moved to a leaf; worst clock pin slew at typ 881 to 321 ps; not detail-routed
 rtl_rerun,7295401,sign-off rtl,,,,,,,,,rtl passes with fabric_rst_n declared asynchronous; stale pending row removed
 drc_first,a041d91,sign-off drc,,,,,,0,,,main and extra decks: no marker; 8633 s on 6 cores
+route_rework,2a95334,detailed route (extracted),-7.450,,,-1.289,0,0,,,global route needs 40 extra iterations; detoured drift-estimator nets; placement estimates read +0.225 ns; see runs/flow_rework.rst

@@ -29,7 +29,11 @@ stage on extracted parasitics, estimates held to the extraction, blocked
 edge slots; `runs/flow_rework.rst`, `runs/eco.rst`), and `make signoff` of
 the reworked flow from a clean checkout has not yet completed: two clean
 runs stopped in the routing stage, and each stop led to a change
-(`runs/flow_rework.rst`). The figures below are from the first run unless a
+(`runs/flow_rework.rst`). The reworked flow's routed block (commit 2a95334,
+from a clean run's clock-tree database) extracts at -7.45 ns setup and
+-1.29 ns hold at slow: the global router detours drift-estimator nets, and
+the route stage, which now repairs on placement estimates, does not see
+them (`runs/flow_rework.rst`). It is worse than the first run's layout. The figures below are from the first run unless a
 row says otherwise; the runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
@@ -70,8 +74,9 @@ Open:
 
 - Hold at every corner, ten setup endpoints, clock-pin slew on 23 pins and
   the electrical limits on the bank-select transport, as the first run
-  found them (`signoff/pending`). The reworked flow addresses each of them
-  but has not been signed off.
+  found them (`signoff/pending`). The reworked flow has not been signed
+  off, and its routed block is further from closure (above): the detours
+  of the drift-estimator nets on the new placement come first.
 - `make signoff` has not yet run end to end from a clean checkout.
 - Sign-off runs the kit's main DRC decks only (`[decks] extra_rules =
   false`, with its reason in `signoff/volume_assembler.toml`); a release run
