@@ -87,7 +87,11 @@ The route stage's switch to placement estimates hid them. The post-route
 stage buffered 753 heavy nets but none of those: it looked printed pin
 names up with ``get_pins``, which missed names with bus-bit brackets. The
 lookup now goes through the database (``find_iterm`` in
-``flow/eco.tcl``); that fix has not been run in the flow yet.
+``flow/eco.tcl``). Run again with that fix on the same routed block, the
+stage made 1,139 heavy-net fixes, 33 clock-driver resizes and its hold
+cells, and read -2.909 ns setup at slow and +0.111 ns / +0.020 ns hold at
+slow / fast before rerouting (3,932 nets); the reroute had not finished when
+this record was written, so the extracted result of that run is not known.
 
 Next: find why the global router detours the drift-estimator nets (the
 west end of channel B, beside the two profile macros, needs about 40 extra
