@@ -93,8 +93,8 @@ cells, and read -2.909 ns setup at slow and +0.111 ns / +0.020 ns hold at
 slow / fast before rerouting (3,932 nets); the reroute had not finished when
 this record was written, so the extracted result of that run is not known.
 
-Next: find why the global router detours the drift-estimator nets (the
-west end of channel B, beside the two profile macros, needs about 40 extra
-congestion iterations on this outline against 15 on the first one), and
-repair on global-route estimates again once the placement routes without
-detours.
+Next: find why the global router detours the drift-estimator nets. The
+drift estimator sits at the west end of channel B beside its two profile
+macros, and global route now needs about 40 extra congestion iterations
+against 15 on the first layout; where the detours run has not been mapped
+yet. Then repair on global-route estimates again.
