@@ -51,7 +51,7 @@ $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/rc.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl \
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/fence.tcl flow/rc.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl \
 		constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/3_place.png' | $(OPENROAD) > $(LOGS)/3_place_image.log 2>&1

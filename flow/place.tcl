@@ -40,7 +40,10 @@ foreach inst [$block getInsts] {
 puts "Edge slots: $slots placement blockages"
 
 # GLOBAL PLACEMENT
+source flow/fence.tcl
+set fence [fence_drift_estimator]
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
+fence_remove $fence
 
 # BANK SELECTS
 source flow/bank_select.tcl
