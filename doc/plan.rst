@@ -453,17 +453,20 @@ is a Tcl script of the project that saves a database:
 - floorplan (outline above, macros, pins, taps), scan (eight chains: seven
   on ``core_clk``, one on ``fabric_clk``), power grid;
 - placement: the 20 um slots between the macros and the core's edges are
-  blocked, then global placement, bank-select and pass-through placement,
+  blocked, then global placement with the drift estimator fenced into
+  channel B (the fence is removed before legalization,
+  ``flow/fence.tcl``), bank-select and pass-through placement,
   scan stitching by location, spares, and design-rule repair with 20% slew
   and capacitance margins;
 - clock trees, with the SRAM clock pins hung on the register tree beside
   their capture flops, then setup and hold repair;
 - routing: global route, repair on placement estimates (0.1 ns setup and
   0.08 ns hold margin), antenna diodes, detailed route;
-- post-route repair, two rounds: extraction with the kit's rules, each
-  corner scaled as sign-off scales it, then clock-driver sizing, heavy-net
-  buffering and hold delay cells chosen one by one on those parasitics,
-  with unchanged cells locked and only changed nets rerouted;
+- post-route repair, one round by default and a second with
+  ``ECO_ROUNDS=2``: extraction with the kit's rules, each corner scaled as
+  sign-off scales it, then clock-driver sizing, heavy-net buffering and
+  hold delay cells chosen one by one on those parasitics, with unchanged
+  cells locked and only changed nets rerouted;
 - fill, database, DEF and GDS.
 
 The flow's wire estimates use the technology LEF's cut resistance and the

@@ -93,8 +93,81 @@ cells, and read -2.909 ns setup at slow and +0.111 ns / +0.020 ns hold at
 slow / fast before rerouting (3,932 nets); the reroute had not finished when
 this record was written, so the extracted result of that run is not known.
 
-Next: find why the global router detours the drift-estimator nets. The
-drift estimator sits at the west end of channel B beside its two profile
-macros, and global route now needs about 40 extra congestion iterations
-against 15 on the first layout; where the detours run has not been mapped
-yet. Then repair on global-route estimates again.
+Where the detours ran
+---------------------
+
+On the routed block of 2a95334, nets were ranked by their extracted
+capacitance against their pins' half perimeter (at 0.2 fF/um of wire).
+169 nets carried over 500 um more wire than their half perimeter, 166 mm
+in all, against 87 nets and 61 mm on the first layout. All of the worst
+ones run from channel B, across the middle macro row, into channel A: a
+vertical wire can cross a macro row only in the 20 um edge slots, the two
+60 um column gaps and the 120 um spine, since the macros block Metal2 to
+Metal4. The nets were placement buffers and drift-estimator slot logic
+whose two ends lay on either side of the middle row.
+
+Counting the named cells of each module by region showed why: global
+placement had split the drift estimator, with 742 of its registers in
+channel A and 226 in the gaps of the middle row, against 57 and 2 on the
+first layout. The drift estimator is 43% of the logic (4,901 registers and
+12,919 logic cells), and its only links to channel A are its few estimate
+outputs, so the split was an artefact of spreading, not of its
+connections.
+
+Placement now fences the drift estimator into channel B for global
+placement only (``flow/fence.tcl``, commit 8a02fcb): its registers, and the
+logic cells whose every combinational load is one of them, must lie
+between the profile macros' east edge and the spine. The fence is removed
+before legalization, because the placers keep every cell outside a group
+out of a fence, clock and repair buffers included. In the placed
+database of the clean run of 8a02fcb, every drift-estimator register lies
+in channel B, and 295 nets cross the middle row, against 382 in the placed
+database of 2a95334; the sum of their least detours (each to its nearest
+crossing) fell from 134 mm to 87 mm.
+
+Clean run of 8a02fcb
+--------------------
+
+``make signoff`` from a clean clone of 8a02fcb, with the fence: synthesis to
+placement 12 minutes, clock tree 2, route stage 48 (global route 1 min 39 s
+with 10 extra congestion iterations, against 12 to 17 minutes and about 40
+before), post-route repair 45 (of which the incremental global route of
+the changed nets about 10 minutes and each of three detailed routes 10 to 13), GDS
+1 h 48 min after the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup slow
+     - hold slow
+     - hold fast
+   * - global-route estimates after the route stage's repair (core_clk)
+     - +0.310 ns
+     - -0.686 ns
+     - -0.748 ns
+   * - extraction of the routed block, before post-route repair
+     - +0.298 ns
+     - -0.488 ns
+     - -0.233 ns
+   * - the post-route stage's own reading after its repair
+     - +0.204 ns
+     - +0.063 ns
+     - +0.030 ns
+   * - extraction after the post-route reroute (``reports/5_eco_1.rpt``)
+     - +0.442 ns
+     - -0.407 ns
+     - -0.313 ns
+
+The fence took setup from -7.45 ns to a pass. Hold is what is left: the
+post-route stage met it on the extraction it read (384 delay cells), but
+the reroute of 2,416 nets moved it by up to 0.4 ns. The worst path after
+the reroute runs from ``u_plane_ring.write_odd[8]`` to MACRO[1]
+``A_DIN[8]``, and its capture clock passes two trunk nets whose drivers the
+stage had upsized for clock-pin slew: rerouted, ``clknet_1_0_3_core_clk_regs``
+grew from 0.177 pF to 0.263 pF and ``clknet_4_5_1_core_clk_regs`` from
+0.226 pF to 0.259 pF. The clock of MACRO[1] now arrives at 1.618 ns at fast
+(launch edge, extraction), against 1.471 ns on the routed block before the
+stage, while the write registers' gated clock stayed at 1.234 ns. A resized clock driver
+therefore has to be sized before routing, in the clock stage, or followed
+by a second round on a fresh extraction.

@@ -11,3 +11,9 @@ cts_outliers,a041d91,global route,0.610,0.00,3.816,0.034,0,,,,trial: 13 outlying
 rtl_rerun,7295401,sign-off rtl,,,,,,,,,rtl passes with fabric_rst_n declared asynchronous; stale pending row removed
 drc_first,a041d91,sign-off drc,,,,,,0,,,main and extra decks: no marker; 8633 s on 6 cores
 route_rework,2a95334,detailed route (extracted),-7.450,,,-1.289,0,0,,,global route needs 40 extra iterations; detoured drift-estimator nets; placement estimates read +0.225 ns; see runs/flow_rework.rst
+place_fence,8a02fcb,placement,0.492,0.00,3.801,,,,717009,52.59,clean run; drift estimator fenced into channel B for global placement; 295 nets cross the middle macro row against 382
+cts_fence,8a02fcb,clock tree,0.510,0.00,3.945,0.012,,,795188,53.63,clean run; 805 hold buffers on placement estimates
+route_fence,8a02fcb,global route,0.310,,3.599,-0.748,0,,,,clean run; 10 extra congestion iterations (about 40 before the fence); global-route estimates; repair reads placement estimates
+route_fence_extracted,8a02fcb,detailed route (extracted),0.298,,,-0.488,0,0,829565,54.09,clean run; hold -0.488 slow and -0.233 fast; 2 antenna nets left after three repair rounds
+eco1_fence,8a02fcb,post-route repair (extracted),0.442,,,-0.407,,0,,,clean run; 885 heavy-net fixes and 384 hold cells; hold -0.407 slow and -0.313 fast after the reroute (557 endpoints at fast)
+signoff_fence,8a02fcb,sign-off,0.442,,,-0.407,0,0,829565,54.09,make signoff from a clean clone; FAIL: hold -0.407 slow / -0.313 fast (487 endpoints); clock slew 176 ps on 2 pins; port skew 0.523 ns; SRAM pin slew 1.29 ns on 10 pins; lvs and drc pass; see runs/signoff_fence.rst

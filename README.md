@@ -13,44 +13,40 @@ port and register reference `doc/interface.rst`, and the integration notes
 
 ![routed layout](runs/routed.png)
 
+Routed layout of the clean run of commit 8a02fcb (`runs/routed.png`; the
+first layout, of a041d91, is `runs/routed_first.png`).
+
 ## Targets and results
 
-The design is **not signed off**. The only whole sign-off run of the routed
-block is the first one (`runs/signoff_first.rst`, flow of commit a041d91,
-RTL of a63900f): it passed 22 checks and failed electrical, slack, clocks
-and rtl. The rtl miss was a wrong reset declaration in `design.json`, and a
-rerun of that check after the fix passed (`--only rtl`, commit 7295401).
-DRC, run on its own on the same GDS with the main and extra rule decks,
-reported no marker (`runs/signoff_first.rst`). Every miss of that run that
-still stands is a row in `signoff/pending`.
-
-The flow has since been reworked to close those misses (a post-route repair
-stage on extracted parasitics, estimates held to the extraction, blocked
-edge slots; `runs/flow_rework.rst`, `runs/eco.rst`), and `make signoff` of
-the reworked flow from a clean checkout has not yet completed: two clean
-runs stopped in the routing stage, and each stop led to a change
-(`runs/flow_rework.rst`). The reworked flow's routed block (commit 2a95334,
-from a clean run's clock-tree database) extracts at -7.45 ns setup and
--1.29 ns hold at slow: the global router detours drift-estimator nets, and
-the route stage, which now repairs on placement estimates, does not see
-them (`runs/flow_rework.rst`). It is worse than the first run's layout. The figures below are from the first run unless a
-row says otherwise; the runs are listed in `runs/runs.csv`.
+The design is **not signed off**. The latest whole sign-off run is
+`signoff_fence` (`runs/signoff_fence.rst`): `make signoff` from a clean
+checkout of commit 8a02fcb built every stage to GDS in 1 h 48 min and ran
+the whole `signoff run` in both modes at every corner, with the verdict
+`SIGNOFF FAIL`: 26 checks passed, LVS and DRC (main decks) among them, and
+slack (hold), clocks, electrical and record failed. Every sign-off miss of
+that run is a row in `signoff/pending`. The record miss was the missing
+`runs/signoff.csv`, which a `--record` run on the same build then wrote.
+Figures below are from that run unless a row names another; all runs are
+listed in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | bench `workload` (a63900f) |
-| size | about 30,000 cells | 29,860 logic cells at `LANES = 6` (size check) | `signoff_first` (a041d91) |
-| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | -0.172 ns on 10 endpoints | `signoff_first` (a041d91) |
-| fabric_clk setup, slow, 0.45 ns uncertainty | slack >= 0 | +4.28 ns | `signoff_first` (a041d91) |
-| hold, 50 ps, slow and fast | slack >= 0 | -0.153 ns slow, -0.101 ns fast | `signoff_first` (a041d91) |
-| port budgets | as locked | passed (`sdc`, `constrained`) | `signoff_first` (a041d91) |
-| utilization | 52% | 52.56% placed, 53.79% routed | `place_bank_select`, `route` (a041d91) |
-| outline | near 1.6:1 | 3,418.08 x 2,192.40 um core, 1.56 | `place_bank_select` (a041d91) |
-| static IR drop | 3% per rail | passed (`ir`) | `signoff_first` (a041d91) |
-| routing, antennas, LVS | clean | passed, 0 router violations | `signoff_first` (a041d91) |
-| DRC | clean | no marker, main and extra decks | `drc_first` (a041d91) |
-| coverage | 90% lines and branches | 99.4% lines, 98.6% branches | `mutants` (4e3fe52) |
-| mutants | 26 of 30, 14 of 20 control | 27 of 30, 15 of 20 | `mutants` (6cff2e8) |
+| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_fence` bench (8a02fcb) |
+| size | about 30,000 cells | 29,860 logic cells at `LANES = 6` (size check) | `signoff_fence` (8a02fcb) |
+| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.442 ns (bank-select path) | `signoff_fence` (8a02fcb) |
+| setup, typical and fast | slack >= 0 | +2.246 ns, +3.121 ns | `signoff_fence` (8a02fcb) |
+| hold, 50 ps, slow, typical, fast | slack >= 0 | **-0.407, -0.312, -0.313 ns** on 30, 210, 487 endpoints (SRAM write data) | `signoff_fence` (8a02fcb) |
+| clock-pin slew at typical | at most 150 ps | **176 ps** on 2 of 6,010 pins | `signoff_fence` (8a02fcb) |
+| port skew, core_clk, slow | at most 0.5 ns | **0.523 ns** on 1 of 302 port registers | `signoff_fence` (8a02fcb) |
+| electrical limits | within Liberty limits | capacitance passes; **slew over** on 10 SRAM data pins at slow (1.29 ns against 0.595 ns) | `signoff_fence` (8a02fcb) |
+| port budgets | as locked | passed (`sdc`, `constrained`) | `signoff_fence` (8a02fcb) |
+| utilization | 52%, which fixes the outline at RTL freeze | 52.59% placed; 54.09% routed (the own `targets` check fails it, window 52% +/- 2) | `signoff_fence` (8a02fcb) |
+| outline | near 1.6:1 | 3,418.08 x 2,192.40 um core, 1.559 | `signoff_fence` (8a02fcb) |
+| static IR drop | 3% per rail | 0.12% (`ir` passed) | `signoff_fence` (8a02fcb) |
+| routing, antennas, LVS | clean | passed, 0 router violations | `signoff_fence` (8a02fcb) |
+| DRC | clean | main decks: passed; main and extra decks on the first layout: no marker | `signoff_fence` (8a02fcb), `drc_first` (a041d91) |
+| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | `signoff_fence` (8a02fcb) |
+| mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 15 of 20 (75%) | `signoff_fence` (8a02fcb) |
 
 ## Status
 
@@ -64,25 +60,29 @@ Closed:
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to a routed GDS on the planned floorplan, with eight scan chains, the
   Metal5 macro grid and the ECO spares.
-- The project's own checks pass on the first routed database: scan shift
-  through all eight chains (`make scan-sim`), the four-state reset check
-  (`make xcheck`), and the floorplan and pass-through targets (`make
-  targets`).
-- DRC of the first routed layout (main and extra decks, no marker).
+- `make signoff` runs end to end from a clean checkout (`signoff_fence`,
+  8a02fcb, 2 h 13 min).
+- Setup at every corner and mode, the capacitance limits, LVS, DRC on the
+  main decks, IR drop, routing and antennas pass at sign-off.
+- The project's own checks on that run: scan shift through all eight
+  chains (`make scan-sim`), the four-state reset check (`make xcheck`), the
+  floorplan and scan targets on the placed database (`make
+  check-floorplan`), and the pass-through and clock parts of `make
+  targets`.
 
 Open:
 
-- Hold at every corner, ten setup endpoints, clock-pin slew on 23 pins and
-  the electrical limits on the bank-select transport, as the first run
-  found them (`signoff/pending`). The reworked flow has not been signed
-  off, and its routed block is further from closure (above): the detours
-  of the drift-estimator nets on the new placement come first.
-- `make signoff` has not yet run end to end from a clean checkout.
+- Hold on 487 SRAM write-data endpoints at fast (30 at slow), clock-pin
+  slew on 2 pins, the port skew of one port register, and slew on 10 SRAM
+  data pins (`signoff/pending`, causes in `runs/signoff_fence.rst`). The
+  post-route stage met hold on the extraction it read, but its reroute of
+  clock nets whose drivers it had upsized moved the macro clocks later.
+- Utilization of the routed block, 54.09%, is outside the own `targets`
+  window of 52% +/- 2 points; the outline was fixed at 52% at RTL freeze
+  and the placed block is at 52.59%.
 - Sign-off runs the kit's main DRC decks only (`[decks] extra_rules =
   false`, with its reason in `signoff/volume_assembler.toml`); a release run
   leaves the extra decks out at this size too.
-- The `record` check needs `runs/signoff.csv`, which a whole run with
-  `--record` writes; none has been recorded yet.
 - The hand-off views (`make handoff`) and the ring-down ECO.
 
 ## Building and testing
