@@ -13,9 +13,9 @@ ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 OPENROAD := openroad -threads 8 -no_init -exit
 export QT_QPA_PLATFORM := offscreen
 LOGS := $(FLOW_DIR)/logs
-# Post-route repair rounds: one by default, for the session's time;
-# ECO_ROUNDS=2 adds the second.
-ECO_ROUNDS ?= 1
+# Post-route repair rounds: two by default, since the first round's reroute
+# moves what it met (runs/eco.rst); ECO_ROUNDS=1 stops after the first.
+ECO_ROUNDS ?= 2
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),$(FLOW_DIR)/5_4_eco.odb,$(FLOW_DIR)/5_3_eco.odb)
 
 .PHONY: flow synth floorplan scan pdn place cts route eco finish gds signoff check-floorplan check-floorplan-selftest \

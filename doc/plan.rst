@@ -462,11 +462,13 @@ is a Tcl script of the project that saves a database:
   their capture flops, then setup and hold repair;
 - routing: global route, repair on placement estimates (0.1 ns setup and
   0.08 ns hold margin), antenna diodes, detailed route;
-- post-route repair, one round by default and a second with
-  ``ECO_ROUNDS=2``: extraction with the kit's rules, each corner scaled as
-  sign-off scales it, then clock-driver sizing, heavy-net buffering and
-  hold delay cells chosen one by one on those parasitics, with unchanged
-  cells locked and only changed nets rerouted;
+- post-route repair, two rounds by default (``ECO_ROUNDS=1`` for one),
+  the second on a fresh extraction: extraction with the kit's rules, each
+  corner scaled as sign-off scales it, then clock-driver sizing, heavy-net
+  buffering (SRAM input pins held to 0.5 ns of slew at slow) and hold
+  delay cells chosen one by one on those parasitics (SRAM input pins held
+  to 0.2 ns of hold slack, other endpoints to 30 ps), with unchanged cells
+  locked and only changed nets rerouted;
 - fill, database, DEF and GDS.
 
 The flow's wire estimates use the technology LEF's cut resistance and the

@@ -175,16 +175,48 @@ proc violating_drivers {} {
     }
     return $drivers
 }
+# Sign-off also holds the SRAM input pins to the last slew of their Liberty
+# tables (0.595 ns at slow, 0.476 ns at typical, 0.38 ns at fast), which the
+# timer does not read as a limit. Their drivers count as heavy from 0.5 ns at
+# slow, about 0.4 ns at typical and 0.32 ns at fast.
+proc macro_pin_drivers {} {
+    set drivers [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set db_net [$iterm getNet]
+            if {![$iterm isInputSignal] || $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+                continue
+            }
+            set pin [get_pins -quiet "[get_full_name [get_cells -quiet [$inst getName]]]/[[$iterm getMTerm] getName]"]
+            if {$pin eq "" || [get_property $pin slew_max] <= 0.5} {
+                continue
+            }
+            foreach driver [$db_net getITerms] {
+                if {[$driver isOutputSignal]} {
+                    dict set drivers [[$driver getInst] getName] [$db_net getName]
+                }
+            }
+        }
+    }
+    return $drivers
+}
 set heavy_fixed 0
-foreach pass {weak limit} {
+foreach pass {weak limit macro} {
     if {$pass eq "weak"} {
         set_max_capacitance 0.2 [current_design]
         set_max_transition 0.75 [current_design]
-    } else {
+        set drivers [violating_drivers]
+    } elseif {$pass eq "limit"} {
         set_max_capacitance 1000 [current_design]
         set_max_transition 1000 [current_design]
+        set drivers [violating_drivers]
+    } else {
+        set drivers [macro_pin_drivers]
     }
-    dict for {inst_name net_name} [violating_drivers] {
+    dict for {inst_name net_name} $drivers {
         set inst [$block findInst $inst_name]
         set master [[$inst getMaster] getName]
         if {$pass eq "weak" && (![regexp {_[12]$} $master] || [regexp {tie|dlygate} $master])} {
@@ -213,7 +245,22 @@ puts "Heavy nets: $heavy_fixed fixes"
 # HOLD
 # Each endpoint under 30 ps of hold slack at slow or fast gets a delay cell
 # in front of it, the smallest that makes its hold without taking its setup
-# under 0.1 ns, with the scan pins free and held.
+# under 0.1 ns, with the scan pins free and held. An SRAM input pin is held
+# to 0.2 ns: on the clean run of 8a02fcb the reroute after this stage moved
+# the hold of the SRAM write-data pins by up to 0.4 ns against this stage's
+# reading (0.13 ns in a second round), and those pins have over 5 ns of
+# setup slack to spend. (Held to 0.2 ns wherever setup had over 2 ns to
+# spare, the stage chose 6,893 delay cells, so the wider margin is kept to
+# the SRAM pins.)
+proc macro_pin {pin} {
+    if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        return 0
+    }
+    return [string match RM_IHPSG13_* [get_property $cell ref_name]]
+}
+proc hold_target {pin} {
+    return [expr {[macro_pin $pin] ? 0.2 : 0.03}]
+}
 proc endpoint_slack {pin delay corner} {
     set path [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0]
     if {$path eq ""} {
@@ -221,12 +268,15 @@ proc endpoint_slack {pin delay corner} {
     }
     return [get_property $path slack]
 }
-proc hold_endpoints {margin} {
+proc hold_endpoints {margin {macro_margin 0.2}} {
     set ends {}
     foreach corner {slow fast} {
         foreach path [find_timing_paths -path_delay min -corner $corner -sort_by_slack \
-                -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
-            lappend ends [get_full_name [get_property $path endpoint]]
+                -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {max($margin, $macro_margin)}]] {
+            set pin [get_property $path endpoint]
+            if {[get_property $path slack] < $margin || [macro_pin $pin]} {
+                lappend ends [get_full_name $pin]
+            }
         }
     }
     return [lsort -unique $ends]
@@ -252,10 +302,11 @@ foreach scan_free {1 0} {
                 continue
             }
             set hold [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast])}]
-            if {$hold >= 0.03} {
+            set setup [endpoint_slack $pin max slow]
+            set target [hold_target $pin]
+            if {$hold >= $target} {
                 continue
             }
-            set setup [endpoint_slack $pin max slow]
             set name eco_hold_$hold_fixed
             set placed 0
             foreach cell $delay_cells {
@@ -271,7 +322,7 @@ foreach scan_free {1 0} {
                 }
                 set new_hold [expr {min([endpoint_slack $pin min slow], [endpoint_slack $pin min fast])}]
                 set new_setup [endpoint_slack $pin max slow]
-                if {$new_hold >= 0.03 || $new_setup < 0.1} {
+                if {$new_hold >= $target || $new_setup < 0.1} {
                     break
                 }
             }
@@ -289,7 +340,7 @@ foreach scan_free {1 0} {
 }
 unset -nocomplain ::scan_pins_free
 read_sdc constraints/func.sdc
-puts "Hold: $hold_fixed delay cells, endpoints under 30 ps now: [llength [hold_endpoints 0.03]]"
+puts "Hold: $hold_fixed delay cells, endpoints under 30 ps now: [llength [hold_endpoints 0.03 0.03]]"
 release_core_reset 0.1 ""
 
 report_worst repaired

@@ -96,7 +96,7 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,mutants`, and the flow through placement with `signoff --early` and the floorplan check |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
-| `make gds` | every stage on to the routed database and GDS, with one post-route repair round (`ECO_ROUNDS=2` for two) |
+| `make gds` | every stage on to the routed database and GDS, with two post-route repair rounds (`ECO_ROUNDS=1` for one) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF per corner, and SDC |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
