@@ -74,3 +74,62 @@ stage. Buffers behind heavy drivers had been placed at their loads' centre,
 so four bank_data flops still drove up to 0.40 pF. From this trial the stage
 places those buffers at their driver, repeats antenna repair up to three
 times, and runs in two rounds, the second on a fresh extraction.
+
+Second round on the clean run's block (8a02fcb)
+-----------------------------------------------
+
+The routed block of the clean run of 8a02fcb (``runs/signoff_fence.rst``)
+after its one post-route round, copied into a working build, with a second
+round run on its extraction (``make ECO_ROUNDS=2``, first round's database
+kept). Each row is read after the round's reroute and extraction
+(``reports/5_eco_N.rpt``); the last row also by ``signoff run --only
+parasitics,electrical,slack,clocks`` on its GDS and database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - changes
+     - setup slow
+     - hold slow
+     - hold fast
+   * - 1 (clean run)
+     - 28 clock drivers, 884 heavy nets, 384 delay cells, 2,416 nets
+       rerouted
+     - +0.442 ns
+     - -0.407 ns (30)
+     - -0.313 ns (557; sign-off 487)
+   * - 2, stage of 8a02fcb
+     - 3 clock drivers, 75 heavy nets, 647 delay cells, 1,389 nets
+       rerouted
+     - +0.318 ns
+     - -0.215 ns (2)
+     - -0.102 ns (95)
+   * - 2, stage of 9b23c9f
+     - 3 clock drivers, 90 heavy nets (SRAM pins included), 1,008 delay
+       cells, 1,966 nets rerouted
+     - +0.401 ns
+     - -0.075 ns (1)
+     - -0.059 ns (81; sign-off 4)
+
+In both second rounds the stage's own reading before the reroute was
++0.03 ns of hold at fast, so the reroute still moves hold by up to 0.13 ns;
+the 0.2 ns target on SRAM input pins (9b23c9f) absorbs it there. With it,
+sign-off's ``--only`` run on that block reads: electrical passes (the SRAM
+data pins' slew, 1.29 ns before, is now under 0.595 ns; only the stale
+pending row fails), hold misses on 1, 1 and 4 endpoints at slow, typical
+and fast (worst -0.075 ns at slow, ``write_odd[22]`` into MACRO[5]
+``A_DIN[22]``; at fast -0.059 ns, a scan hop from ``write_odd[28]`` into
+``u_line_writer.group_data[57]`` SCD), and clocks fail as in the clean run
+(port skew 0.520 ns, clock-pin slew 175.6 ps on 2 pins). Every remaining
+hold miss starts at a write register behind the plane ring's write clock
+gate, whose tree reaches its registers about 0.35 to 0.55 ns before the
+main register tree at fast; balancing that branch in the clock stage is
+the fix that would remove the class.
+
+A variant that held every endpoint with over 2 ns of setup slack to 0.2 ns
+chose 6,893 delay cells and 11,969 nets to reroute; it was stopped before
+the reroute, and the wider target is kept to SRAM pins.
+
+This is a trial on a working build, not a clean run: ``make signoff`` of
+9b23c9f, with two rounds by default, has not been run.

@@ -15,5 +15,6 @@ place_fence,8a02fcb,placement,0.492,0.00,3.801,,,,717009,52.59,clean run; drift 
 cts_fence,8a02fcb,clock tree,0.510,0.00,3.945,0.012,,,795188,53.63,clean run; 805 hold buffers on placement estimates
 route_fence,8a02fcb,global route,0.310,,3.599,-0.748,0,,,,clean run; 10 extra congestion iterations (about 40 before the fence); global-route estimates; repair reads placement estimates
 route_fence_extracted,8a02fcb,detailed route (extracted),0.298,,,-0.488,0,0,829565,54.09,clean run; hold -0.488 slow and -0.233 fast; 2 antenna nets left after three repair rounds
-eco1_fence,8a02fcb,post-route repair (extracted),0.442,,,-0.407,,0,,,clean run; 885 heavy-net fixes and 384 hold cells; hold -0.407 slow and -0.313 fast after the reroute (557 endpoints at fast)
+eco1_fence,8a02fcb,post-route repair (extracted),0.442,,,-0.407,,0,,,clean run; 28 clock drivers resized, 884 heavy-net fixes and 384 hold cells; hold -0.407 slow and -0.313 fast after the reroute (557 endpoints at fast)
 signoff_fence,8a02fcb,sign-off,0.442,,,-0.407,0,0,829565,54.09,make signoff from a clean clone; FAIL: hold -0.407 slow / -0.313 fast (487 endpoints); clock slew 176 ps on 2 pins; port skew 0.523 ns; SRAM pin slew 1.29 ns on 10 pins; lvs and drc pass; see runs/signoff_fence.rst
+eco2_trial,9b23c9f,post-route repair round 2 (trial; sign-off --only),0.401,,,-0.075,,,,,second round on the routed block of the clean run of 8a02fcb in a working build; hold misses 1/1/4 endpoints (slow/typ/fast) against 30/210/487; SRAM pin slew passes; clocks as before; see runs/eco.rst

@@ -77,6 +77,16 @@ Open:
   data pins (`signoff/pending`, causes in `runs/signoff_fence.rst`). The
   post-route stage met hold on the extraction it read, but its reroute of
   clock nets whose drivers it had upsized moved the macro clocks later.
+- Since that run the post-route stage reads the SRAM pins' slew limit,
+  holds SRAM input pins to 0.2 ns of hold slack and runs two rounds by
+  default (9b23c9f). As a trial on the clean run's block in a working
+  build, its second round took sign-off's hold misses from 30/210/487
+  endpoints (slow/typical/fast) to 1/1/4, worst -0.075 ns, and the SRAM pin
+  slew to a pass (`runs/eco.rst`, sign-off `--only`). `make signoff` of
+  9b23c9f has not been run. The remaining hold misses, the clock-pin slew
+  and most delay cells come from the plane ring's gated write clock, which
+  reaches its registers 0.35 to 0.55 ns before the main tree: the clock
+  stage does not balance that branch yet.
 - Utilization of the routed block, 54.09%, is outside the own `targets`
   window of 52% +/- 2 points; the outline was fixed at 52% at RTL freeze
   and the placed block is at 52.59%.
