@@ -83,10 +83,11 @@ Open:
   build, its second round took sign-off's hold misses from 30/210/487
   endpoints (slow/typical/fast) to 1/1/4, worst -0.075 ns, and the SRAM pin
   slew to a pass (`runs/eco.rst`, sign-off `--only`). `make signoff` of
-  9b23c9f has not been run. The remaining hold misses, the clock-pin slew
-  and most delay cells come from the plane ring's gated write clock, which
-  reaches its registers 0.35 to 0.55 ns before the main tree: the clock
-  stage does not balance that branch yet.
+  9b23c9f has not been run. The remaining hold misses and the clock-pin
+  slew are on the plane ring's gated write clock, which reaches its
+  registers 0.35 to 0.55 ns before the main tree and the macros: the clock
+  stage does not balance that branch yet. Most delay cells sit on SRAM
+  input pins (701 of 1,008 in the trial's second round).
 - Utilization of the routed block, 54.09%, is outside the own `targets`
   window of 52% +/- 2 points; the outline was fixed at 52% at RTL freeze
   and the placed block is at 52.59%.
