@@ -87,11 +87,14 @@ power check's corner, 0.12% static IR drop, 0 DRC markers.
 Causes
 ------
 
-Hold. Every failing endpoint is an SRAM write-data pin (``A_DIN``) fed from
-the write registers ``u_plane_ring.write_even`` / ``write_odd``, which sit
-behind the plane ring's write clock gate and are clocked about 0.4 to
-0.55 ns before the macros at fast; the macros' Liberty hold on ``A_DIN`` is
-0.39 ns there. The post-route stage met hold on the extraction that it read
+Hold. Most failing endpoints are SRAM write-data pins (``A_DIN``): 27 of
+30 at slow, 119 of 210 at typical and 261 of 487 at fast (sign-off's
+``timing/func/CORNER/sta.tsv``). The rest at fast are SRAM address pins
+(13), scan inputs (SCD) of line-writer registers, and coordinate-generator
+registers. The write data comes from the write registers
+``u_plane_ring.write_even`` / ``write_odd``, which sit behind the plane
+ring's write clock gate and are clocked about 0.4 to 0.55 ns before the
+macros at fast; the macros' Liberty hold on ``A_DIN`` is 0.39 ns there. The post-route stage met hold on the extraction that it read
 (+0.030 ns at fast, 384 delay cells), but its reroute lengthened clock trunk
 nets whose drivers it had upsized for clock-pin slew, and the macro clocks
 came out later (``runs/flow_rework.rst``).

@@ -35,7 +35,7 @@ listed in `runs/runs.csv`.
 | size | about 30,000 cells | 29,860 logic cells at `LANES = 6` (size check) | `signoff_fence` (8a02fcb) |
 | core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.442 ns (bank-select path) | `signoff_fence` (8a02fcb) |
 | setup, typical and fast | slack >= 0 | +2.246 ns, +3.121 ns | `signoff_fence` (8a02fcb) |
-| hold, 50 ps, slow, typical, fast | slack >= 0 | **-0.407, -0.312, -0.313 ns** on 30, 210, 487 endpoints (SRAM write data) | `signoff_fence` (8a02fcb) |
+| hold, 50 ps, slow, typical, fast | slack >= 0 | **-0.407, -0.312, -0.313 ns** on 30, 210, 487 endpoints (mostly SRAM write data) | `signoff_fence` (8a02fcb) |
 | clock-pin slew at typical | at most 150 ps | **176 ps** on 2 of 6,010 pins | `signoff_fence` (8a02fcb) |
 | port skew, core_clk, slow | at most 0.5 ns | **0.523 ns** on 1 of 302 port registers | `signoff_fence` (8a02fcb) |
 | electrical limits | within Liberty limits | capacitance passes; **slew over** on 10 SRAM data pins at slow (1.29 ns against 0.595 ns) | `signoff_fence` (8a02fcb) |
@@ -72,9 +72,10 @@ Closed:
 
 Open:
 
-- Hold on 487 SRAM write-data endpoints at fast (30 at slow), clock-pin
-  slew on 2 pins, the port skew of one port register, and slew on 10 SRAM
-  data pins (`signoff/pending`, causes in `runs/signoff_fence.rst`). The
+- Hold on 487 endpoints at fast (30 at slow), most of them SRAM
+  write-data pins, clock-pin slew on 2 pins, the port skew of one port
+  register, and slew on 10 SRAM data pins (`signoff/pending`, causes in
+  `runs/signoff_fence.rst`). The
   post-route stage met hold on the extraction it read, but its reroute of
   clock nets whose drivers it had upsized moved the macro clocks later.
 - Since that run the post-route stage reads the SRAM pins' slew limit,
