@@ -48,3 +48,31 @@ all twelve runs:
 
 These are weaknesses of observability, not of function. They stay listed
 and the design is not changed to remove them.
+
+Draw of the whole run signoff_fence (8a02fcb)
+---------------------------------------------
+
+The whole sign-off run of 8a02fcb and the CI check of fd21ad2 drew the same
+mutants: 26 of 30 caught over all modules (bar 85%, 2 proved equivalent and
+2 set aside by rule, both redrawn) and 15 of 20 in control logic (bar 70%).
+The control survivors are the five listed above. Over all modules two
+survivors are new, and no bench change has been made for them yet; they
+stay open:
+
+- ``sram_1024x64.sv`` line 15, ``~write`` stuck at 1 in ``A_REN = enable &
+  ~write`` (the draw names MACRO[2]): the macro's read enable then rises in
+  write cycles too. The bank select samples ``A_DOUT`` only in the cycle
+  after a read of its role, so no output changes. Only a monitor on the
+  macro's pins (read and write enables never high together) would see it.
+- ``plane_ring.sv`` line 89, ``read_b_hit`` stuck at 1 in MACRO[1]'s
+  ``enable``: the macro is then enabled, and read, in every cycle that is
+  not a write. The role flags are not mutated, so the extra read data is
+  never captured, and only power changes. A check of macro activity (no
+  macro enabled while the core is idle, or enables counted against the
+  accesses that a slice needs) would see it.
+
+Both checks need the macros' pins, which the bench does not observe; on
+the flat netlists of gatesim they would have to be bound to the macro
+model rather than reached by hierarchical names. Until such a monitor is
+written, both are listed weaknesses of the bench, not of the design, and
+the design is not changed for them.
