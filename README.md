@@ -89,6 +89,10 @@ Open:
   registers 0.35 to 0.55 ns before the main tree and the macros: the clock
   stage does not balance that branch yet. Most delay cells sit on SRAM
   input pins (701 of 1,008 in the trial's second round).
+- Two mutant survivors of the current draw (an SRAM's read enable high in
+  write cycles; MACRO[1] enabled in every cycle) change no output that the
+  bench observes, and the monitor on the macros' pins that would catch
+  them is not written yet (`runs/mutants.rst`). The mutants bars pass.
 - Utilization of the routed block, 54.09%, is outside the own `targets`
   window of 52% +/- 2 points; the outline was fixed at 52% at RTL freeze
   and the placed block is at 52.59%.
