@@ -71,3 +71,10 @@ load_ff = 15
 [[goal]]
 figure = "bench_slice_cycles"
 max = 264000
+
+# Outline fixed at RTL freeze by 52% utilization: core 3,418.08 x 2,192.40 um
+# from the macro row's width and the synthesized cell area with scan flops,
+# plus the die margins, gives 7,615,977 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 7616000
