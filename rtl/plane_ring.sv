@@ -26,21 +26,30 @@ module plane_ring (
   localparam int BANKS = 4;
 
   // WRITE DATA
+  // One copy of the write registers per plane, so that each copy can sit in
+  // the channel that its macro row's pins face: rows 0 and 1 face channel A,
+  // row 2 faces channel B. A single copy drove six macros in three rows, and
+  // its nets climbed over the middle row. Each copy's clock opens only while
+  // its own plane fills; the other planes' macros do not write then, so what
+  // their data pins hold does not matter.
 
-  logic write_clock;
-  logic [63:0] write_even;
-  logic [63:0] write_odd;
+  logic [PLANES-1:0][63:0] write_even;
+  logic [PLANES-1:0][63:0] write_odd;
 
-  clock_gate u_write_gate (
-    .clock       (clock),
-    .enable      (plane_write_enable),
-    .test_enable (scan_enable),
-    .gated_clock (write_clock)
-  );
+  for (genvar plane = 0; plane < PLANES; plane++) begin : WRITE
+    logic write_clock;
 
-  always_ff @(posedge write_clock) begin
-    write_even <= plane_write_even;
-    write_odd <= plane_write_odd;
+    clock_gate u_write_gate (
+      .clock       (clock),
+      .enable      (plane_write_enable & (fill_plane == 2'(plane))),
+      .test_enable (scan_enable),
+      .gated_clock (write_clock)
+    );
+
+    always_ff @(posedge write_clock) begin
+      write_even[plane] <= plane_write_even;
+      write_odd[plane] <= plane_write_odd;
+    end
   end
 
   // LANE SELECT STAGE
@@ -112,7 +121,7 @@ module plane_ring (
       .enable     (enable),
       .write      (write),
       .address    (address),
-      .write_data (BANK % 2 == 0 ? write_even : write_odd),
+      .write_data (BANK % 2 == 0 ? write_even[PLANE] : write_odd[PLANE]),
       .read_data  (read_data)
     );
 
