@@ -317,3 +317,41 @@ Where requests meet
      - The pair's first slice waits for it.
    * - a status read while the status transfer is open
      - Returns the previous complete status, never a mix.
+
+Ring-down revision
+------------------
+
+The ring-down revision adds the ``RING_DOWN`` register and has its own
+``ID``. Ports and all other registers are as above. In the base revision
+0x18 is an unlisted address, so it reads 0 and ignores writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - fields
+     - reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - 31:0 identifier
+     - 0x56410101
+   * - 0x18
+     - ``RING_DOWN``
+     - RW
+     - 4:0 ring-down radius in samples (0 to 31), 12:8 committed radius
+       (read-only)
+     - 0
+
+The radius is written through byte lane 0, so a byte or halfword write
+that leaves out bits 7:0 does not change it. Bits 12:8 read the radius of
+the committed group.
+
+A write to ``COMMIT`` with bit 0 set copies the radius into the committed
+group together with ``ORIGIN`` and ``PITCH``. The core applies it at its
+next rotation, so a commit that changes only the radius while a pair renders
+leaves that pair's slices as they were and takes effect in the next pair.
+Samples below the applied radius read as zero before the blend
+(``plan.rst``), and radius 0 gives the base revision's output.

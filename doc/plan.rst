@@ -486,3 +486,69 @@ the RTL (``runs/signoff_first.rst``). From now on an RTL change needs a
 reason from a report, a review or a failing test. The outline derived above
 (3,418.08 x 2,192.40 um) is fixed in the flow settings from the freeze on,
 and the placed cell area at the freeze, 708,681 um2, gives 52.56%.
+
+Ring-down revision
+------------------
+
+The ring-down revision blanks the ring-down echo around the catheter. It is
+made later as an ECO on the routed database of the base revision, so it
+changes as little logic as it can. Its RTL is ``rtl/`` with
+``eco/ring_down.patch`` applied, which ``make eco-rtl`` builds in
+``build/eco/rtl/``. ``rtl/`` stays the base revision.
+
+We add a ring-down radius ``r`` of 0 to 31 samples, a 5-bit field of the
+``RING_DOWN`` register (``interface.rst``). It follows the same commit rule
+as ``origin`` and ``pitch``:
+
+- A commit copies it into the committed group, and it reaches the core in
+  the configuration snapshot with ``origin``, ``pitch`` and ``restart``.
+- The core applies it at each rotation, before the pair's first slice, so
+  one pair never mixes two radii.
+- A commit that changes only the radius keeps the running grid and takes
+  effect at the next rotation. The pair under way finishes with its radius.
+- A fabric reset commits radius 0, and after a core reset the core applies
+  the latest committed radius as it does the other settings.
+
+The base revision has no such field and reads the radius as zero.
+
+In the ring-down revision ``S(l, s)`` is plane P's sample, or 0 when
+``s < r`` or ``s >= 128``. This holds in both planes and at all four taps of
+the bilinear footprint, and each tap is judged by its own sample index, so
+the taps at ``s`` (``v00``, ``v10``) and at ``s + 1`` (``v01``, ``v11``) may
+differ:
+
+- A voxel with ``s <= r - 2`` reads four zero taps, and both plane values
+  are 0.
+- A voxel with ``s = r - 1`` reads zero at its taps on sample ``r - 1`` and
+  the frame at its taps on sample ``r``, so it rises with ``fs`` from 0.
+- A voxel with ``s >= r`` reads all four taps as the base revision does.
+  The taps at sample ``r`` and ``r + 1`` are read as is, and the tap at
+  ``r - 1`` reads zero.
+
+With ``r = 0`` no sample lies below the radius, and the output equals the
+base revision's bit for bit.
+
+The zero is made the way sample 128 reads zero (design review R4), by a
+cleared lane select:
+
+- The coordinate generator compares each bank's sample with ``r`` in the
+  cycle that forms the lane selects. Even banks hold sample ``2h`` and odd
+  banks sample ``2h + 1``, where ``h`` is the bank's sample half, so two
+  compares serve all four banks and both planes. The results are registered
+  beside ``read_lane_select``.
+- The plane ring's lane select stage loads a zero lane select for a bank
+  whose result is set. The per-macro ``lane`` register then holds zero, and
+  the bank select gives 0 for that bank a cycle later.
+- The compare is made a stage ahead of the bank select, so ``A_DOUT`` meets
+  the same two gate levels as before and its budget is unchanged.
+
+The revision adds 27 flops: the radius, its committed copy and its transfer
+bits on ``fabric_clk`` (15), and the core's captured and applied radius and
+the two compare results on ``core_clk`` (12). The radius register has an
+enable and no clock gate of its own, since the routed block has no spare
+clock gate. The spare sites placed by the flow hold four ``fabric_clk``
+flops, so the ECO needs 11 more flops on that clock than the register
+file's spare site offers.
+
+The ``ID`` register tells the revisions apart: 0x56410100 in the base
+revision and 0x56410101 in the ring-down revision.
