@@ -12,6 +12,8 @@ POSITION_A = 1000
 POSITION_B = 1100
 ORIGIN = 30
 PITCH = 100
+RING_DOWN_RADII = (1, 16, 31)
+RING_DOWN_CHANGE = (16, 31)
 
 
 # FRAME CONTENT
@@ -58,6 +60,22 @@ def make_frame_b(frame_a):
 def write_hex(name, words):
     text = ''.join('%08x\n' % word for word in words)
     (CASES / name).write_text(text)
+
+
+# Beats that differ from a base slice, as $readmemh address records, one
+# record for each run of consecutive beats.
+def write_changes(name, base, changed):
+    base = np.asarray(base)
+    changed = np.asarray(changed)
+    text = ''
+    previous = -2
+    for beat in np.flatnonzero(changed != base):
+        if beat != previous + 1:
+            text += '@%x\n' % beat
+        text += '%08x\n' % changed[beat]
+        previous = beat
+    (CASES / name).write_text(text)
+    return int((changed != base).sum())
 
 
 def scenario_lines(name, events):
@@ -187,6 +205,42 @@ def main():
     lines += scenario_lines('S3', s3)
     lines += scenario_lines('S4', s4)
     lines += scenario_lines('S5', s5)
+
+    # ring-down revision
+    base_ab = vm.slice_beats(voxels)
+    base_ba = vm.slice_beats(ring_voxels)
+    ring_slices_ab = {}
+    lines += ['', '# ring-down revision: file, radius, beats that differ from the base slice']
+    for ring_down in RING_DOWN_RADII:
+        name = 'slice_ab_ring_%02d.hex' % ring_down
+        ring_slices_ab[ring_down] = vm.render_slice(frame_a, frame_b, offset_a, offset_b, weight, ring_down)
+        changes = write_changes(name, base_ab, vm.slice_beats(ring_slices_ab[ring_down]))
+        lines.append('ring_down_changes %s %d %d' % (name, ring_down, changes))
+    first, second = RING_DOWN_CHANGE
+    name = 'slice_ba_ring_%02d.hex' % first
+    ring_slice_ba = vm.render_slice(frame_b, frame_a, offset_b, offset_a, ring_weight, first)
+    changes = write_changes(name, base_ba, vm.slice_beats(ring_slice_ba))
+    lines.append('ring_down_changes %s %d %d' % (name, first, changes))
+
+    # A voxel at s = r - 1 blends its zero taps at s with its taps at
+    # s + 1 = r, and a voxel at s = r reads all four as the base does.
+    lines += ['', '# ring-down spot voxels of slice_ab: radius x y sample fraction voxel base']
+    for ring_down in RING_DOWN_RADII:
+        for sample in (ring_down - 1, ring_down):
+            y, x = (int(value) for value in np.argwhere((radius >> 4 == sample) & (radius & 15 >= 8))[0])
+            lines.append('ring_down_spot %d %d %d %d %d %d %d'
+                         % (ring_down, x, y, sample, radius[y, x] & 15, ring_slices_ab[ring_down][y, x], voxels[y, x]))
+
+    # The radius alone is committed while the plane-ring case renders its
+    # first slice. That pair keeps its radius and the next one takes the new.
+    change = ([('commit', ORIGIN, PITCH, False, first)]
+              + [('frame', position) for position in ring_positions[:3]]
+              + [('commit', ORIGIN, PITCH, False, second), ('frame', ring_positions[3])])
+    lines += ['', '# ring-down change: rotation, pair (A B), slices as z/weight, applied radius']
+    for index, rotation in enumerate(vm.sequence_slices(change)):
+        pair = ' '.join(str(z) for z in rotation['pair'])
+        slices = ' '.join('%d/%d' % slice_ for slice_ in rotation['slices']) or '-'
+        lines.append('R1 rotation %d pair %s slices %s ring_down %d' % (index, pair, slices, rotation['ring_down']))
 
     (CASES / 'cases.txt').write_text('\n'.join(lines) + '\n')
     print('\n'.join(line for line in lines if line.startswith('S')))

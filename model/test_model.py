@@ -252,6 +252,113 @@ def test_case_files():
         assert expected[beat] >> 8 * byte & 255 == value
 
 
+# RING-DOWN RADIUS
+
+def read_changes(name, base):
+    words = list(base)
+    beat = 0
+    for token in (CASES / name).read_text().split():
+        if token.startswith('@'):
+            beat = int(token[1:], 16)
+        else:
+            words[beat] = int(token, 16)
+            beat += 1
+    return words
+
+
+def case_frames():
+    beats = []
+    for name, position in (('frame_a.hex', 1000), ('frame_b.hex', 1100)):
+        words = read_hex(name)
+        beats += [(i == 0, i // vm.BEATS_PER_LINE, word, position) for i, word in enumerate(words)]
+    (frame_a, _), (frame_b, _) = vm.accept_frames(beats)[0]
+    return frame_a, frame_b
+
+
+def test_ring_down_zero_is_base():
+    rng = np.random.default_rng(10)
+    frame_a = rng.integers(0, 256, (vm.LINES, vm.SAMPLES)).astype(np.uint8)
+    frame_b = rng.integers(0, 256, (vm.LINES, vm.SAMPLES)).astype(np.uint8)
+    base = vm.render_slice(frame_a, frame_b, 3, 250, 100)
+    assert (vm.render_slice(frame_a, frame_b, 3, 250, 100, 0) == base).all()
+
+
+def test_ring_down_taps():
+    # Every sample distinct and non-zero, so a tap read from the wrong sample shows
+    frame = np.tile(np.arange(vm.SAMPLES) + 10, (vm.LINES, 1))
+    frame[7] += 100
+    samples = np.arange(48)
+    for ring_down in range(vm.RING_DOWN_MAX + 1):
+        for fs, fl in ((0, 0), (8, 8), (15, 3)):
+            theta = np.full(samples.shape, 16 * 6 + fl)
+            r = 16 * samples + fs
+            value = vm.plane_value(frame, theta, r, 0, ring_down)
+
+            def tap(line, sample):
+                return np.where(sample < ring_down, 0, frame[line, sample])
+            a0 = tap(6, samples) * (16 - fs) + tap(6, samples + 1) * fs
+            a1 = tap(7, samples) * (16 - fs) + tap(7, samples + 1) * fs
+            assert (value == a0 * (16 - fl) + a1 * fl).all()
+
+            # taps at r and r + 1 as in the base revision
+            base = vm.plane_value(frame, theta, r, 0)
+            assert (value[ring_down:] == base[ring_down:]).all()
+            # at r - 1 only the taps at r remain
+            if ring_down > 0:
+                assert value[ring_down - 1] == fs * (frame[6, ring_down] * (16 - fl) + frame[7, ring_down] * fl)
+
+
+def test_ring_down_both_planes():
+    rng = np.random.default_rng(11)
+    frame_a = rng.integers(1, 256, (vm.LINES, vm.SAMPLES)).astype(np.uint8)
+    frame_b = rng.integers(1, 256, (vm.LINES, vm.SAMPLES)).astype(np.uint8)
+    _, r = vm.polar(*vm.raster())
+    for weight in (0, 255):
+        voxels = vm.render_slice(frame_a, frame_b, 0, 0, weight, 20)
+        base = vm.render_slice(frame_a, frame_b, 0, 0, weight)
+        assert (voxels[r >> 4 < 19] == 0).all()
+        assert (voxels[r >> 4 >= 20] == base[r >> 4 >= 20]).all()
+
+
+def test_ring_down_sequence():
+    # The radius alone changes between the third and fourth frame
+    events = ([('commit', 30, 100, False, 16)] + frames(1000, 1010, 1100)
+              + [('commit', 30, 100, False, 31)] + frames(1200))
+    rotations = vm.sequence_slices(events)
+    assert [rotation['ring_down'] for rotation in rotations] == [16, 16, 16, 31]
+    plain = vm.sequence_slices([('commit', 30, 100, False)] + frames(1000, 1010, 1100)
+                               + [('commit', 30, 100, False)] + frames(1200))
+    assert [rotation['slices'] for rotation in rotations] == [rotation['slices'] for rotation in plain]
+    assert all(rotation['ring_down'] == 0 for rotation in plain)
+
+    # five bits
+    assert vm.sequence_slices([('commit', 0, 60, False, 33)] + frames(100))[0]['ring_down'] == 1
+
+
+def test_ring_down_case_files():
+    frame_a, frame_b = case_frames()
+    base = {'slice_ab.hex': read_hex('slice_ab.hex'), 'slice_ba.hex': read_hex('slice_ba.hex')}
+    renders = {'slice_ab.hex': lambda ring_down: vm.render_slice(frame_a, frame_b, 0, 251, 76, ring_down),
+               'slice_ba.hex': lambda ring_down: vm.render_slice(frame_b, frame_a, 251, 0, 56, ring_down)}
+    lines = (CASES / 'cases.txt').read_text().splitlines()
+    changes = [line.split()[1:] for line in lines if line.startswith('ring_down_changes ')]
+    assert len(changes) == 4
+    for name, ring_down, count in changes:
+        base_name = name[:8] + '.hex'
+        words = read_changes(name, base[base_name])
+        assert words == list(vm.slice_beats(renders[base_name](int(ring_down))))
+        assert sum(a != b for a, b in zip(words, base[base_name])) == int(count)
+
+    spots = [list(map(int, line.split()[1:])) for line in lines if line.startswith('ring_down_spot ')]
+    assert len(spots) == 6
+    for ring_down, x, y, sample, fraction, value, base_value in spots:
+        _, r = vm.polar(x, y)
+        assert (r >> 4, r & 15) == (sample, fraction)
+        assert vm.voxel(frame_a, frame_b, 0, 251, 76, x, y, ring_down) == value
+        assert vm.voxel(frame_a, frame_b, 0, 251, 76, x, y) == base_value
+        assert (value == base_value) == (sample == ring_down)
+
+
 if __name__ == '__main__':
     failed = 0
     for name, check in sorted(globals().items()):

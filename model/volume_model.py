@@ -6,6 +6,7 @@ BEATS_PER_LINE = SAMPLES // 4
 BEATS_PER_FRAME = LINES * BEATS_PER_LINE
 SIDE = 512
 MAX_LAG = 16
+RING_DOWN_MAX = 31
 
 ATAN_TABLE = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5)
 RADIUS_SCALE = 19898
@@ -67,11 +68,15 @@ def polar(x, y):
 
 # SAMPLE FETCH AND BILINEAR
 
-def plane_value(frame, theta, r, offset):
+def plane_value(frame, theta, r, offset, ring_down=0):
     # Columns past sample 127 are zero, so s + 1 = 128 never wraps to the
     # ring-down echo at sample 0. The corners reach s = 181.
     padded = np.zeros((LINES, 2 * SAMPLES), dtype=np.int64)
     padded[:, :SAMPLES] = frame
+
+    # Samples below the ring-down radius are zero too. Each tap is judged by
+    # its own sample, so s = r - 1 still reads its tap at s + 1 = r.
+    padded[:, :ring_down] = 0
 
     angle = (theta + 16 * offset) % 4096
     line = angle >> 4
@@ -96,17 +101,17 @@ def blend(p_a, p_b, weight):
     return (p_a * (256 - weight) + p_b * weight + 32768) >> 16
 
 
-def voxel(frame_a, frame_b, offset_a, offset_b, weight, x, y):
+def voxel(frame_a, frame_b, offset_a, offset_b, weight, x, y, ring_down=0):
     theta, r = polar(x, y)
-    p_a = plane_value(frame_a, theta, r, offset_a)
-    p_b = plane_value(frame_b, theta, r, offset_b)
+    p_a = plane_value(frame_a, theta, r, offset_a, ring_down)
+    p_b = plane_value(frame_b, theta, r, offset_b, ring_down)
     return int(blend(p_a, p_b, weight))
 
 
-def render_slice(frame_a, frame_b, offset_a, offset_b, weight):
+def render_slice(frame_a, frame_b, offset_a, offset_b, weight, ring_down=0):
     theta, r = polar(*raster())
-    p_a = plane_value(frame_a, theta, r, offset_a)
-    p_b = plane_value(frame_b, theta, r, offset_b)
+    p_a = plane_value(frame_a, theta, r, offset_a, ring_down)
+    p_b = plane_value(frame_b, theta, r, offset_b, ring_down)
     return blend(p_a, p_b, weight).astype(np.uint8)
 
 
@@ -207,10 +212,11 @@ def signed16(value):
 
 def sequence_slices(events):
     """Events are ('frame', position) for each accepted frame and
-    ('commit', origin, pitch, restart) for each COMMIT write. Returns one
-    entry per rotation with the pair, its slices as (z, weight) and the
-    empty_pair outcome."""
-    committed = {'origin': 0, 'pitch': 0, 'restart': 0}
+    ('commit', origin, pitch, restart) for each COMMIT write, with the
+    ring-down radius as a fifth item in the ring-down revision (0 if left
+    out). Returns one entry per rotation with the pair, its slices as
+    (z, weight), the empty_pair outcome and the applied radius."""
+    committed = {'origin': 0, 'pitch': 0, 'restart': 0, 'ring_down': 0}
     applied_restart = None
     held = []
     next_position = 0
@@ -219,9 +225,10 @@ def sequence_slices(events):
 
     for event in events:
         if event[0] == 'commit':
-            _, origin, pitch, restart = event
+            _, origin, pitch, restart = event[:4]
             committed['origin'] = origin & 0xFFFF
             committed['pitch'] = pitch & 0xFFFF
+            committed['ring_down'] = (event[4] if len(event) > 4 else 0) & RING_DOWN_MAX
             if restart:
                 committed['restart'] = (committed['restart'] + 1) % 16
             continue
@@ -230,7 +237,8 @@ def sequence_slices(events):
         origin, pitch, restart = committed['origin'], committed['pitch'], committed['restart']
         restarted = applied_restart is not None and restart != applied_restart
         applied_restart = restart
-        entry = {'pair': tuple(held), 'slices': [], 'empty_pair': False}
+        entry = {'pair': tuple(held), 'slices': [], 'empty_pair': False,
+                 'ring_down': committed['ring_down']}
         rotations.append(entry)
 
         # held frames, restart, pitch, order
@@ -267,8 +275,8 @@ def sequence_slices(events):
 
 def assemble(events):
     """Events are ('frame', samples, position) for each accepted frame and
-    ('commit', origin, pitch, restart). Returns the slices in output order
-    as (z, weight, voxels)."""
+    ('commit', origin, pitch, restart[, ring_down]). Returns the slices in
+    output order as (z, weight, voxels)."""
     frames, profiles, offsets, sequence = [], [], [], []
     for event in events:
         if event[0] == 'frame':
@@ -284,6 +292,7 @@ def assemble(events):
     for index, rotation in enumerate(sequence_slices(sequence)):
         for z, weight in rotation['slices']:
             voxels = render_slice(frames[index - 1], frames[index],
-                                  offsets[index - 1], offsets[index], weight)
+                                  offsets[index - 1], offsets[index], weight,
+                                  rotation['ring_down'])
             slices.append((z, weight, voxels))
     return slices
