@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan later added
-the cases D1 to D3. Each row gives the failing case, its severity, the fix
+the cases D1 to D5. Each row gives the failing case, its severity, the fix
 now in ``plan.rst`` (or the reason for none) and the test or run that covers
 it. Bench runs are named by their ``+test=`` argument.
 
@@ -148,3 +148,38 @@ it. Bench runs are named by their ``+test=`` argument.
      - Equal maxima select the lag nearest zero, and the negative of two
        equally near.
      - bench ``flat``; model self-test
+   * - D4
+     - A core reset alone arrives while line 100 of a frame streams in. The
+       source sees no reset and sends the rest of the frame, then a frame cut
+       short and a frame whose first beat names line 1. Taken as frames,
+       these would put a broken plane into the next pair, or give it a stale
+       offset or a wrong frame count.
+     - serious
+     - The reset empties the core and counts frames afresh. A beat outside
+       any frame is dropped and not counted. A frame cut short or with a
+       wrong line number is consumed and rejected, and leaves no trace in the
+       fill plane or the profile.
+     - bench ``core_reset``: the reset falls at beat 3,216 (line 100) of
+       frame B, and the rest of B, a frame of 1,000 beats and a frame
+       starting at line 1 follow before A and B. ``FRAMES`` then reads 2
+       accepted and 2 rejected, ``DRIFT`` reads lag +5 and offset 251, and
+       the first 8,192 beats of the slice at 1,030 match ``slice_ab.hex``,
+       all as the model gives them (``reset_`` lines of
+       ``tests/cases/cases.txt``)
+   * - D5
+     - ``ORIGIN`` or ``PITCH`` is committed while a slice renders. Taken at
+       once, the new pitch would move the remaining slices of the pair and
+       the new origin would move the running grid.
+     - moderate
+     - The core applies a snapshot only at a rotation, so the pair in flight
+       ends with its settings. A commit without a restart keeps the running
+       grid: the new pitch steps on from the next position, and a new origin
+       waits until ``started`` is cleared.
+     - bench ``ring``: origin 0 and pitch 50 are committed during the slice
+       at 1,030 of the pair (1,010, 1,100), which then renders no slice at
+       1,080. The next pair renders 1,130 and 1,180, not the origin's 1,100
+       and 1,150, as the model gives them (``commit_slices`` in
+       ``tests/cases/cases.txt``), and the first 8,192 beats of the slices at
+       1,030 and 1,130 match ``slice_ba.hex`` and ``slice_ab.hex``. Bench
+       ``sequence`` commits pitch 50 during the pair (100, 200) and checks the
+       positions 120, 180 and 240

@@ -130,6 +130,22 @@ macros.
 The two 256x16 profile macros hold the profiles of the previous and the
 current accepted frame, and swap roles when a frame is accepted.
 
+The macro pins follow these rules in every cycle after a core reset. The
+bench checks them on the pins of all fourteen macros through a monitor bound
+to the macro models, so the same checks run on the RTL and on the netlists.
+
+- An enabled macro either reads or writes: ``A_MEN`` is high exactly when
+  one of ``A_WEN`` and ``A_REN`` is, and the two are never high together.
+- The four banks of a plane are read in the same cycles, and so are the two
+  planes of the pair, since every voxel needs four samples of each. A cycle
+  reads no plane macro or eight.
+- A write stores the even and odd words of one line in one cycle, to banks
+  ``{line[0], 0}`` and ``{line[0], 1}`` of the fill plane at one address.
+  No other plane writes in that cycle.
+- A plane is never read while it fills, that is from the write of line 0
+  (banks 0 and 1, word address 0) to the write of line 255 (banks 2 and 3,
+  word address 1023), nor in a cycle in which it writes.
+
 Plane roles and rotation
 ------------------------
 

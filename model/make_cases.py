@@ -14,6 +14,10 @@ ORIGIN = 30
 PITCH = 100
 RING_DOWN_RADII = (1, 16, 31)
 RING_DOWN_CHANGE = (16, 31)
+RESET_BEAT = 100 * vm.BEATS_PER_LINE + 16
+CUT_BEATS = 1000
+LATE_ORIGIN = 0
+LATE_PITCH = 50
 
 
 # FRAME CONTENT
@@ -137,6 +141,38 @@ def main():
     ring_voxels = vm.render_slice(frame_b, frame_a, offset_b, offset_a, ring_weight)
     write_hex('slice_ba.hex', vm.slice_beats(ring_voxels))
 
+    # Core reset while line 100 arrives. Frames are counted afresh, the rest
+    # of the cut frame comes without a start and is dropped, a frame cut
+    # short and a frame whose first beat names line 1 are rejected, and the
+    # pair after them renders slice_ab.
+    noise = np.zeros((vm.LINES, vm.SAMPLES), dtype=np.uint8)
+    bad_line = vm.frame_to_beats(noise, 5000)
+    bad_line[0] = (True, 1) + bad_line[0][2:]
+    reset_beats = (vm.frame_to_beats(frame_b, POSITION_B)[RESET_BEAT:]
+                   + vm.frame_to_beats(noise, 4000)[:CUT_BEATS]
+                   + bad_line
+                   + vm.frame_to_beats(frame_a, POSITION_A)
+                   + vm.frame_to_beats(frame_b, POSITION_B))
+    reset_frames, reset_rejected = vm.accept_frames(reset_beats)
+    reset_slices = vm.assemble([('commit', ORIGIN, PITCH, False)]
+                               + [('frame', samples, position) for samples, position in reset_frames])
+    if (reset_rejected != 2 or len(reset_slices) != 1 or reset_slices[0][:2] != (z, weight)
+            or (reset_slices[0][2] != voxels).any()):
+        sys.exit('unexpected frames or slices after the core reset')
+
+    # ORIGIN and PITCH committed while the ring's slice at 1,030 renders. The
+    # pair in flight keeps pitch 100, and the next one keeps the running
+    # grid with the new pitch and renders slice_ab again at 1,130.
+    commit_slices = vm.assemble([('commit', ORIGIN, PITCH, False)]
+                                + [('frame', frame, position) for frame, position
+                                   in zip((frame_a, frame_b, frame_a), ring_positions[:3])]
+                                + [('commit', LATE_ORIGIN, LATE_PITCH, False),
+                                   ('frame', frame_b, ring_positions[3])])
+    if (len(commit_slices) != 3 or commit_slices[0][:2] != ring_slices[0]
+            or (commit_slices[0][2] != ring_voxels).any() or commit_slices[1][:2] != ring_slices[1]
+            or (commit_slices[1][2] != voxels).any()):
+        sys.exit('unexpected slices with a commit during rendering')
+
     # spot voxels
     theta, radius = vm.polar(*vm.raster())
     spots = [(255, 255), (256, 256), (0, 0), (511, 511), (511, 255), (0, 256), (255, 0), (256, 511)]
@@ -198,6 +234,22 @@ def main():
     ]
     for x, y in spots:
         lines.append('spot %d %d %d %d %d' % (x, y, voxels[y, x], 128 * y + x // 4, x % 4))
+
+    lines += [
+        '',
+        '# core reset at beat %d (line %d) of frame B, then the rest of B, a frame cut'
+        % (RESET_BEAT, RESET_BEAT // vm.BEATS_PER_LINE),
+        '# after %d beats, a frame starting at line 1, and A and B' % CUT_BEATS,
+        'reset_frames_register 0x%08x' % (reset_rejected << 16 | len(reset_frames)),
+        'reset_slices %s' % ' '.join('%d/%d' % slice_[:2] for slice_ in reset_slices),
+        'reset_slice slice_ab.hex',
+        '',
+        '# plane ring with origin %d and pitch %d committed during the slice at %d'
+        % (LATE_ORIGIN, LATE_PITCH, ring_slices[0][0]),
+        'commit_slices %s' % ' '.join('%d/%d' % slice_[:2] for slice_ in commit_slices),
+        'commit_first_slice slice_ba.hex',
+        'commit_second_slice slice_ab.hex',
+    ]
 
     lines += ['', '# sequencing: rotation, pair (A B), slices as z/weight']
     lines += scenario_lines('S1', s1)

@@ -24,6 +24,16 @@ module volume_assembler_tb;
   localparam int RING_FIRST_Z = 1030;
   localparam int RING_SECOND_Z = 1130;
 
+  // Core reset at line 100 of frame B
+  localparam int RESET_BEAT = 3216;
+  localparam int CUT_BEATS = 1000;
+  localparam logic [31:0] RESET_FRAMES = 32'h0002_0002;
+
+  // Commit during the ring's first slice
+  localparam int LATE_ORIGIN = 0;
+  localparam int LATE_PITCH = 50;
+  localparam int LATE_THIRD_Z = 1180;
+
   // REGISTER MAP
 
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -183,6 +193,8 @@ module volume_assembler_tb;
     CHECK_LINE_FLOW,
     CHECK_READY_RELEASE,
     CHECK_NO_OUTPUT,
+    CHECK_SRAM_ACCESS,
+    CHECK_SRAM_PLANES,
     CHECK_KINDS
   } check_kind_t;
 
@@ -296,6 +308,78 @@ module volume_assembler_tb;
       if (!check(CHECK_RESET_QUIET, line_in_ready === 1'b0 && voxel_tvalid === 1'b0))
         note($sformatf("line_in_ready %b voxel_tvalid %b during core reset (release edge %0d)",
                        line_in_ready, voxel_tvalid, core_release_edges));
+    end
+  end
+
+  // SRAM PINS
+
+  // The pins sampled by the bound monitors (tb/sram_pin_monitor.sv) are judged
+  // from the same edge as the reset check, in reset too.
+  localparam int BANKS = 4;
+  localparam int PLANES = sram_pins_pkg::PLANE_MACROS / BANKS;
+  localparam logic [9:0] LAST_WORD = 10'h3ff;
+
+  bit [PLANES-1:0] plane_filling = '0;
+
+  always @(posedge core_clk) begin
+    string faults;
+    int planes_read;
+    int planes_written;
+
+    if (core_reset_edges >= 2) begin
+      // Each access a read or a write
+      faults = "";
+      for (int m = 0; m < sram_pins_pkg::MACROS; m++) begin
+        if (!sram_pins_pkg::bound[m])
+          faults = {faults, $sformatf(" macro %0d has no monitor", m)};
+        else if ((sram_pins_pkg::write[m] && sram_pins_pkg::read[m]) !== 1'b0 ||
+                 sram_pins_pkg::enable[m] !== (sram_pins_pkg::write[m] || sram_pins_pkg::read[m]))
+          faults = {faults, $sformatf(" macro %0d MEN %b WEN %b REN %b", m, sram_pins_pkg::enable[m],
+                                      sram_pins_pkg::write[m], sram_pins_pkg::read[m])};
+      end
+      if (sram_pins_pkg::stray_binds > 0)
+        faults = {faults, $sformatf(" %0d monitors bound to no macro", sram_pins_pkg::stray_binds)};
+      if (!check(CHECK_SRAM_ACCESS, faults == ""))
+        note($sformatf("SRAM access:%s", faults));
+
+      // Plane rules
+      faults = "";
+      planes_read = 0;
+      planes_written = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        logic [BANKS-1:0] reads;
+        logic [BANKS-1:0] writes;
+        logic [9:0] write_address;
+        for (int b = 0; b < BANKS; b++) begin
+          reads[b] = sram_pins_pkg::read[BANKS * p + b];
+          writes[b] = sram_pins_pkg::write[BANKS * p + b];
+        end
+        write_address = sram_pins_pkg::address[BANKS * p + (writes[0] ? 0 : 2)];
+
+        if (reads != '0)
+          planes_read++;
+        if (writes != '0)
+          planes_written++;
+        if (!(reads inside {4'b0000, 4'b1111}))
+          faults = {faults, $sformatf(" plane %0d reads banks %b", p, reads)};
+        if (!(writes inside {4'b0000, 4'b0011, 4'b1100}) ||
+            (writes != '0 && sram_pins_pkg::address[BANKS * p + (writes[0] ? 1 : 3)] !== write_address))
+          faults = {faults, $sformatf(" plane %0d writes banks %b", p, writes)};
+        if (reads != '0 && (plane_filling[p] || writes != '0))
+          faults = {faults, $sformatf(" plane %0d read while it fills", p)};
+
+        // A frame fills its plane from line 0 (banks 0 and 1, word 0) to line 255 (banks 2 and 3, word 1023).
+        if (!core_rst_n)
+          plane_filling[p] = 1'b0;
+        else if (writes == 4'b0011 && write_address == '0)
+          plane_filling[p] = 1'b1;
+        else if (writes == 4'b1100 && write_address == LAST_WORD)
+          plane_filling[p] = 1'b0;
+      end
+      if (!(planes_read inside {0, 2}) || planes_written > 1)
+        faults = {faults, $sformatf(" %0d planes read, %0d written", planes_read, planes_written)};
+      if (!check(CHECK_SRAM_PLANES, faults == ""))
+        note($sformatf("SRAM planes:%s", faults));
     end
   end
 
@@ -549,6 +633,16 @@ module volume_assembler_tb;
     end
     line_in_valid = 1'b0;
     frames_sent++;
+  endtask
+
+  // Rest of a frame from a beat on, with no frame start
+  task automatic send_rest(input frame_kind_t kind, input int first_beat);
+    for (int beat = first_beat; beat < BEATS_PER_FRAME; beat++) begin
+      send_beat(frame_word(kind, beat), 1'b0, 8'(beat / BEATS_PER_LINE), 16'($urandom));
+      if (beat == first_beat)
+        line_first_beat_cycle = line_last_beat_cycle;
+    end
+    line_in_valid = 1'b0;
   endtask
 
   task automatic send_stray(input int beats);
@@ -870,7 +964,7 @@ module volume_assembler_tb;
 
   task automatic test_core_reset();
     logic [31:0] value;
-    watchdog_cycles = 110000;
+    watchdog_cycles = 150000;
     plan(CHECK_SLICE_CONTENT);
     plan(CHECK_SLICE_POSITION);
     plan(CHECK_SLICE_COUNT);
@@ -884,15 +978,20 @@ module volume_assembler_tb;
     commit_settings(PAIR_ORIGIN, PAIR_PITCH);
     expect_slices('{PAIR_SLICE_Z}, BEATS_PER_SLICE);
 
-    // Reset during frame input
+    // Reset while line 100 of frame B arrives. The source goes on with the
+    // frame, whose rest is dropped, then sends a frame cut short and a frame
+    // that starts at line 1, both rejected, before the pair.
     send_frame(FRAME_A, POSITION_A);
-    send_frame(FRAME_B, POSITION_B, 3000);
-    offer_beat($urandom, 1'b1, 8'd0, 16'd7777);
+    send_frame(FRAME_B, POSITION_B, RESET_BEAT);
+    offer_beat(frame_b[RESET_BEAT], 1'b0, 8'(RESET_BEAT / BEATS_PER_LINE), 16'($urandom));
     fork
       begin
         pulse_core_reset(40);
-        send_frame(FRAME_A, POSITION_A);
+        send_rest(FRAME_B, RESET_BEAT);
         check_ready_release();
+        send_frame(FRAME_NOISE, POSITION_A + 3000, CUT_BEATS);
+        send_frame(FRAME_NOISE, POSITION_A + 4000, BEATS_PER_FRAME, 0);
+        send_frame(FRAME_A, POSITION_A);
         send_frame(FRAME_B, POSITION_B);
       end
       begin
@@ -904,8 +1003,11 @@ module volume_assembler_tb;
       end
     join
 
+    expect_status(ADDR_FRAMES, RESET_FRAMES, CHECK_FRAMES);
+    expect_drift(PAIR_DRIFT);
+
     // Reset during slice output
-    wait_slice_start(1, 1000);
+    wait_slice_start(1, BEATS_PER_FRAME);
     fork
       begin
         pulse_core_reset(25);
@@ -1349,7 +1451,7 @@ module volume_assembler_tb;
   endtask
 
   task automatic test_ring();
-    watchdog_cycles = 360000;
+    watchdog_cycles = 600000;
     plan(CHECK_SLICE_CONTENT);
     plan(CHECK_SLICE_POSITION);
     plan(CHECK_SLICE_COUNT);
@@ -1358,22 +1460,26 @@ module volume_assembler_tb;
     start_up();
     commit_settings(PAIR_ORIGIN, PAIR_PITCH);
     load_slice("tests/cases/slice_ba.hex");
-    expect_slices('{RING_FIRST_Z, RING_SECOND_Z}, BEATS_PER_FRAME);
+    expect_slices('{RING_FIRST_Z, RING_SECOND_Z, LATE_THIRD_Z}, BEATS_PER_FRAME);
     fork
       foreach (RING_POSITIONS[i])
         send_frame(i % 2 == 0 ? FRAME_A : FRAME_B, RING_POSITIONS[i]);
 
-      // Third pair against slice_ab
+      // A new origin and pitch committed in the first slice. That pair keeps
+      // pitch 100, and the third pair keeps the running grid with pitch 50.
       begin
         while (content_checked < BEATS_PER_FRAME)
           @(posedge core_clk);
         load_slice("tests/cases/slice_ab.hex");
         content_armed = BEATS_PER_FRAME;
+        commit_settings(LATE_ORIGIN, LATE_PITCH);
+        expect_register(ADDR_COMMITTED, {16'(LATE_PITCH), 16'(LATE_ORIGIN)});
       end
     join
 
     wait_slices(1, 2 * BEATS_PER_FRAME);
-    if (!check(CHECK_SLICE_COUNT, slices_started == 2 && expected_positions.size() == 0))
+    wait_slice_start(3);
+    if (!check(CHECK_SLICE_COUNT, slices_started == 3 && expected_positions.size() == 0))
       note($sformatf("%0d slices started, %0d expected positions left", slices_started, expected_positions.size()));
   endtask
 
@@ -1417,6 +1523,8 @@ module volume_assembler_tb;
     plan(CHECK_RESET_QUIET);
     plan(CHECK_BUS_RESPONSE);
     plan(CHECK_BUS_IDLE_DATA);
+    plan(CHECK_SRAM_ACCESS);
+    plan(CHECK_SRAM_PLANES);
 
     case (test_name)
       "workload": test_workload();
