@@ -237,3 +237,18 @@ handoff: $(FLOW_DIR)/6_final.gds
 	cp constraints/func.sdc $(HANDOFF_DIR)/volume_assembler_func.sdc
 	cp constraints/shift.sdc $(HANDOFF_DIR)/volume_assembler_shift.sdc
 	ls -l $(HANDOFF_DIR)
+
+# RING-DOWN REVISION
+# The base RTL with eco/ring_down.patch applied. A hunk that needs fuzz or
+# lands at an offset means that rtl/ has moved under the patch, so it stops
+# the build as a failed hunk does.
+ECO_RTL_DIR := build/eco/rtl
+
+.PHONY: eco-rtl
+eco-rtl:
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(dir $(ECO_RTL_DIR))
+	cp -r rtl $(ECO_RTL_DIR)
+	patch -d $(dir $(ECO_RTL_DIR)) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/ring_down.patch \
+		| tee $(dir $(ECO_RTL_DIR))patch.log
+	! grep -E 'offset|fuzz' $(dir $(ECO_RTL_DIR))patch.log
