@@ -1,0 +1,25 @@
+# Ring-down revision, whose RTL make eco-rtl builds. [files] and [frozen]
+# follow once the ECO on the routed database exists.
+include = "signoff/volume_assembler.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan enables and chains are connected in the layout flow, and functional mode holds the shift enable low."
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
