@@ -566,5 +566,19 @@ clock gate. The spare sites placed by the flow hold four ``fabric_clk``
 flops, so the ECO needs 11 more flops on that clock than the register
 file's spare site offers.
 
-The ``ID`` register tells the revisions apart: 0x56410100 in the base
-revision and 0x56410101 in the ring-down revision.
+The ``ID`` register tells the revisions apart. It reads 0x56410100 in the
+base revision and 0x56410101 in the ring-down revision.
+
+The bench ``tb/ring_down_tb.sv`` runs on the patched copy through
+``signoff/volume_assembler_eco.toml``, whose design file is
+``eco/design.json``, after ``make eco-rtl``. Each slice is compared beat for
+beat with the model (``tests/cases/README.rst``):
+
+- radius 0, never written, against ``slice_ab.hex``,
+- radius 1, 16 and 31 against the ring-down cases of ``slice_ab``,
+- scenario R1, where the radius alone changes from 16 to 31 while the first
+  slice renders,
+- radius 31 committed before a core reset and applied after it.
+
+A register run reads ``RING_DOWN`` and ``ID`` back through byte lanes,
+commits and a fabric reset.
