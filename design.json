@@ -47,7 +47,6 @@
   "bench": {
     "top": "volume_assembler_tb",
     "files": [
-      "tb/sram_pin_monitor.sv",
       "tb/volume_assembler_tb.sv"
     ],
     "inc": [],

@@ -131,8 +131,10 @@ The two 256x16 profile macros hold the profiles of the previous and the
 current accepted frame, and swap roles when a frame is accepted.
 
 The macro pins follow these rules in every cycle after a core reset. The
-bench checks them on the pins of all fourteen macros through a monitor bound
-to the macro models, so the same checks run on the RTL and on the netlists.
+bench checks them on the pins of all fourteen macros, which the macro models
+in ``tb/sram_models.sv`` record, so the same checks run on the RTL and on the
+netlists. They are compiled in only where the sign-off configuration names
+that file as the model of both macros.
 
 - An enabled macro either reads or writes: ``A_MEN`` is high exactly when
   one of ``A_WEN`` and ``A_REN`` is, and the two are never high together.
