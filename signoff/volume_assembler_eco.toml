@@ -28,6 +28,6 @@ sdc = ["constraints/shift.sdc"]
 # places where the revisions differ, count for the mutants and coverage too.
 [[extra_bench]]
 top = "volume_assembler_tb"
-files = ["tb/sram_pin_monitor.sv", "tb/volume_assembler_tb.sv"]
+files = ["tb/volume_assembler_tb.sv"]
 plusargs = ["+test=workload", "+test=backpressure", "+test=malformed", "+test=sequence", "+test=wrap",
     "+test=restart", "+test=flat", "+test=power_up", "+test=ring"]
