@@ -56,23 +56,82 @@ The whole sign-off run of 8a02fcb and the CI check of fd21ad2 drew the same
 mutants: 26 of 30 caught over all modules (bar 85%, 2 proved equivalent and
 2 set aside by rule, both redrawn) and 15 of 20 in control logic (bar 70%).
 The control survivors are the five listed above. Over all modules two
-survivors are new, and no bench change has been made for them yet; they
-stay open:
+survivors were new:
 
 - ``sram_1024x64.sv`` line 15, ``~write`` stuck at 1 in ``A_REN = enable &
   ~write`` (the draw names MACRO[2]): the macro's read enable then rises in
   write cycles too. The bank select samples ``A_DOUT`` only in the cycle
-  after a read of its role, so no output changes. Only a monitor on the
-  macro's pins (read and write enables never high together) would see it.
-- ``plane_ring.sv`` line 89, ``read_b_hit`` stuck at 1 in MACRO[1]'s
-  ``enable``: the macro is then enabled, and read, in every cycle that is
-  not a write. The role flags are not mutated, so the extra read data is
-  never captured, and only power changes. A check of macro activity (no
-  macro enabled while the core is idle, or enables counted against the
-  accesses that a slice needs) would see it.
+  after a read of its role, so no output changes.
+- ``plane_ring.sv`` line 89 (98 since 7b82c71), ``read_b_hit`` stuck at 1
+  in MACRO[1]'s ``enable``: the macro is then enabled, and read, in every
+  cycle that is not a write. The role flags are not mutated, so the extra
+  read data is never captured, and only power changes.
 
-Both checks need the macros' pins, which the bench does not observe; on
-the flat netlists of gatesim they would have to be bound to the macro
-model rather than reached by hierarchical names. Until such a monitor is
-written, both are listed weaknesses of the bench, not of the design, and
-the design is not changed for them.
+Both change only the macros' pins, so the bench now checks the pin rules
+of the memory section of ``plan.rst`` on all fourteen macros. Each is caught
+at once:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - failing check and first line
+     - runs that fail
+   * - ``~write`` stuck at 1
+     - ``CHECK_SRAM_ACCESS``, ``macro 2 MEN 1 WEN 1 REN 1`` at the first
+       write of line 1
+     - all but ``registers``, which writes no frame
+   * - ``read_b_hit`` stuck at 1
+     - ``CHECK_SRAM_PLANES``, ``plane 0 reads banks 0010`` in the first
+       cycle after the core reset
+     - all twelve
+
+We applied each mutant by hand to a copy of ``rtl/`` and ran the bench on
+it, and the mutant runs below list both as caught (by ``restart`` and
+``registers``, the first runs to fail).
+
+Pin checks (b39e45d, 8695cdc)
+-----------------------------
+
+The monitor was first bound into the kit's macro models with ``bind``
+(b39e45d). Sign-off's design check counts a bind as reaching inside the
+design and failed that commit, so the monitor now sits in macro models of
+the bench's own, ``tb/sram_models.sv``: the kit's functional model of each
+macro with the monitor beside it (8695cdc). The bench compiles its pin
+checks only where these models are used, which takes ``model =
+["tb/sram_models.sv"]`` on both ``[[macro]]`` entries of
+``signoff/volume_assembler.toml``. That configuration does not name them
+yet, so its runs print that the pin checks are off, and its own draw still
+leaves both survivors open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - b39e45d, bound monitor
+     - 8695cdc, models named
+     - 8695cdc, kit's models
+   * - mutants over all modules
+     - 28 of 30 (bar 26)
+     - 28 of 30
+     - 26 of 30
+   * - mutants in control logic
+     - 15 of 20 (bar 14)
+     - 15 of 20
+     - 15 of 20
+   * - lines / branches covered
+     - 99.44% / 98.89%
+     - 99.44% / 98.89%
+     - 99.44% / 98.89%
+
+Each column is one ``signoff run --only mutants,coverage`` on four cores
+(663 s to 691 s). The middle one used a copy of the configuration with the
+two model entries added. The draw is the one of ``signoff_fence``. With the
+pin checks on, seven survivors are left, all listed in the first section:
+``issue_ready`` and FIFO entry 0 over all modules, and the five in control
+logic. With the kit's models the two pin survivors come back.
+
+The same commits also changed two runs. ``core_reset`` now resets while
+line 100 of frame B arrives and sends the rest of B, a cut frame and a
+frame starting at line 1 before the pair, and ``ring`` commits origin 0 and
+pitch 50 during its first slice (review rows D4 and D5).
