@@ -57,9 +57,13 @@ extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+# The kit's functional model with the bench's SRAM pin checks beside it
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+# The kit's functional model with the bench's SRAM pin checks beside it
+model = ["tb/sram_models.sv"]
 
 [[mode]]
 name = "func"
