@@ -56,7 +56,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/fence.tcl f
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/3_place.png' | $(OPENROAD) > $(LOGS)/3_place_image.log 2>&1
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl
@@ -171,8 +171,13 @@ scan-sim:
 xcheck:
 	scripts/xcheck.sh . $(CHECKS_DIR)/xcheck
 
+# A routed database is judged on the extraction of the flow's last routed
+# stage (the finish stage adds only fill).
+CHECKS_SPEF = $(if $(filter %6_final.odb,$(CHECKS_DB)),$(basename $(ECO_LAST)),$(if $(filter %/5_2_route.odb %/5_3_eco.odb %/5_4_eco.odb,$(CHECKS_DB)),$(basename $(CHECKS_DB))))
+
 targets:
-	scripts/targets.sh "$(CHECKS_DB)" $(CHECKS_DIR)/targets
+	TARGETS_SPEF_SLOW=$(if $(CHECKS_SPEF),$(CHECKS_SPEF).slow.spef) TARGETS_SPEF_TYP=$(if $(CHECKS_SPEF),$(CHECKS_SPEF).spef) \
+		scripts/targets.sh "$(CHECKS_DB)" $(CHECKS_DIR)/targets
 
 # One flop with its scan enable tied low must break exactly one chain.
 scan-sim-selftest:

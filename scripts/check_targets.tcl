@@ -1,6 +1,12 @@
 set database $::env(TARGETS_DB)
-read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib $::env(ADDITIONAL_SLOW_LIBS) {
+set corner [expr {[info exists ::env(TARGETS_CORNER)] ? $::env(TARGETS_CORNER) : "slow"}]
+set corner_libs {
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib ADDITIONAL_SLOW_LIBS}
+    typ {sg13g2_stdcell_typ_1p20V_25C.lib ADDITIONAL_TYP_LIBS}
+}
+lassign [dict get $corner_libs $corner] stdcell_lib macro_libs
+read_liberty $::env(PLATFORM_DIR)/lib/$stdcell_lib
+foreach lib $::env($macro_libs) {
     read_liberty $lib
 }
 read_db $database
@@ -138,20 +144,36 @@ foreach clock {core_clk fabric_clk} {
     }
 }
 
-# Skew is the spread of the rising clock arrival over the registers, at the
-# slow corner with placement parasitics. The derates stay out, since they
-# widen every arrival window and are counted in the timing sign-off.
+# Skew is the spread of the rising clock arrival over the registers and
+# SRAM clock pins, and insertion delay its latest value, at the slow corner.
+# Clock-pin slew is read at the typical corner, where sign-off limits it to
+# 150 ps, against 135 ps. The derates stay out, since they widen every
+# arrival window and are counted in the timing sign-off. A routed block is
+# read with its extracted parasitics of that corner (TARGETS_SPEF), a placed
+# one with placement estimates.
+set routed [regexp {(5_\w+|6_final)\.odb$} $database]
 if {[llength $measured]} {
     read_sdc constraints/func.sdc
     set_propagated_clock [get_clocks $measured]
     unset_timing_derate
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(TARGETS_SPEF)] && $::env(TARGETS_SPEF) ne ""} {
+        if {![file exists $::env(TARGETS_SPEF)]} {
+            fail "parasitics $::env(TARGETS_SPEF) not found"
+        } else {
+            read_spef $::env(TARGETS_SPEF)
+            puts "Parasitics: $::env(TARGETS_SPEF) at the $corner corner"
+        }
+    } elseif {$routed} {
+        fail "$database is routed, but no extracted parasitics were given (TARGETS_SPEF)"
+    } else {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -placement
+        puts "Parasitics: placement estimates at the $corner corner"
+    }
 }
-# The specification gives no skew figure. Slack is judged path by path in
-# the sign-off, so this only catches a broken tree: a spread over a tenth of
-# the period.
-set skew_limits {core_clk 1.0 fabric_clk 1.515}
+set skew_limits {core_clk 0.3 fabric_clk 0.2}
+set insertion_limits {core_clk 2.5}
+set clock_slew_limit 0.135
 foreach clock {core_clk fabric_clk} {
     if {$clock ni $measured} {
         puts "Clock $clock: no tree in $database, skew and insertion delay are measured from 4_cts on"
@@ -159,8 +181,10 @@ foreach clock {core_clk fabric_clk} {
     }
     set register_arrivals {}
     set macro_arrivals {}
+    set slews {}
     foreach pin [get_pins [all_registers -clock $clock -clock_pins -edge_triggered]] {
         set arrival [get_property $pin arrival_max_rise]
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
         if {![string is double -strict $arrival]} {
             fail "register clock pin [get_full_name $pin] has no arrival on $clock"
         } elseif {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -173,18 +197,31 @@ foreach clock {core_clk fabric_clk} {
         fail "no registers found on $clock"
         continue
     }
-    set earliest [tcl::mathfunc::min {*}$register_arrivals]
-    set latest [tcl::mathfunc::max {*}$register_arrivals]
+    if {$corner eq "typ"} {
+        lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew pin
+        puts [format "Clock %s: clock-pin slew up to %.3f ns at typical (%s)" $clock $slew $pin]
+        if {$slew > $clock_slew_limit} {
+            fail [format "clock-pin slew of %s reaches %.3f ns at typical, the target is %.3f ns" $clock $slew $clock_slew_limit]
+        }
+        continue
+    }
+    set all_arrivals [concat $register_arrivals $macro_arrivals]
+    set earliest [tcl::mathfunc::min {*}$all_arrivals]
+    set latest [tcl::mathfunc::max {*}$all_arrivals]
     set skew [expr {$latest - $earliest}]
-    set line [format "Clock %s: %d registers, insertion delay %.3f to %.3f ns, skew %.3f ns" \
-        $clock [llength $register_arrivals] $earliest $latest $skew]
+    set line [format "Clock %s: %d registers at %.3f to %.3f ns" $clock [llength $register_arrivals] \
+        [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
     if {[llength $macro_arrivals]} {
         append line [format ", %d macros at %.3f to %.3f ns" [llength $macro_arrivals] \
             [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
     }
+    append line [format ", skew %.3f ns, insertion delay %.3f ns" $skew $latest]
     puts $line
-    if {[dict exists $skew_limits $clock] && $skew > [dict get $skew_limits $clock]} {
-        fail [format "skew of %s at the registers is %.3f ns, the limit is %.1f ns" $clock $skew [dict get $skew_limits $clock]]
+    if {$skew > [dict get $skew_limits $clock]} {
+        fail [format "skew of %s is %.3f ns, the target is %.1f ns" $clock $skew [dict get $skew_limits $clock]]
+    }
+    if {[dict exists $insertion_limits $clock] && $latest > [dict get $insertion_limits $clock]} {
+        fail [format "insertion delay of %s is %.3f ns, the target is %.1f ns" $clock $latest [dict get $insertion_limits $clock]]
     }
 }
 

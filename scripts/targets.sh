@@ -29,9 +29,14 @@ check() {
 # CHECKS
 # Utilization, aspect ratio and pin edges are checked with the rest of the
 # floorplan.
+# A routed block is read with its extraction: TARGETS_SPEF_SLOW and
+# TARGETS_SPEF_TYP name the slow and typical SPEF.
 status=0
 CHECK_DB=$database check check_floorplan || status=1
-TARGETS_DB=$database check check_targets || status=1
+TARGETS_DB=$database TARGETS_CORNER=slow TARGETS_SPEF=${TARGETS_SPEF_SLOW:-} check check_targets || status=1
+mv "$work/check_targets.log" "$work/check_targets_slow.log"
+TARGETS_DB=$database TARGETS_CORNER=typ TARGETS_SPEF=${TARGETS_SPEF_TYP:-} check check_targets || status=1
+mv "$work/check_targets.log" "$work/check_targets_typ.log"
 
 if [ $status -ne 0 ]; then
     echo "targets: FAIL on $database, see $work"
