@@ -21,12 +21,37 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# CLOCK ROOTS
+# Each clock port drives one strong buffer beside its pin. Otherwise the
+# port's own driver carries the wire to the tree's first buffer in the
+# middle of the core (0.25 pF, 0.4 ns at slow).
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {core_clk fabric_clk} {
+    set port [$block findBTerm $clock]
+    set port_net [$port getNet]
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_$clock]
+    set root_net [odb::dbNet_create $block clock_root_$clock]
+    $root_net setSigType CLOCK
+    foreach pin [$port_net getITerms] {
+        $pin disconnect
+        $pin connect $root_net
+    }
+    [$root findITerm A] connect $port_net
+    [$root findITerm X] connect $root_net
+    $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - 10 * $dbu}] [expr {[[$block getCoreArea] yMin] + 4 * 3780}]
+    $root setPlacementStatus PLACED
+}
+
 # CLOCK TREE
 # Leaves take at most 6 loads, which leaves room on every leaf for the spare
-# flops of an ECO under the kit's fanout limit of 8.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# flops of an ECO under the kit's fanout limit of 8. The builder's insertion
+# delay model pads every branch to the slowest gated one (1.2 to 1.4 ns of
+# delay buffers at the root on this block), so it is off, and the gated
+# branches are balanced below instead.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_8 \
     -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
+    -distance_between_buffers 300 -no_insertion_delay -apply_ndr none -repair_clock_nets
 
 proc net_driver {net} {
     foreach pin [$net getITerms] {
@@ -86,10 +111,12 @@ foreach inst [$block getInsts] {
 puts "Outlying clock sinks moved to a leaf: $outliers"
 
 # MACRO CLOCK LEAVES
-# Each SRAM gets a leaf buffer of its own, a twin of the buffer one level
-# above the leaf that clocks most of its capture registers, and driven from
-# the same net. A_CLK then leads its capture flops by about one buffer, which
-# the read path through the bank select needs more than the address path.
+# Each SRAM gets a clock buffer of its own beside its clock pin, a twin of
+# the buffer one level above the leaf that clocks most of its capture
+# registers, and driven from the same net. The balance below then moves its
+# input to the net that makes A_CLK lead the registers by about one buffer,
+# which the read path through the bank select needs more than the address
+# path.
 proc capture_registers {macro} {
     set found {}
     set frontier {}
@@ -201,13 +228,96 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     [$macro findITerm A_CLK] connect $net
-    $buffer setLocation {*}[$twin getLocation]
+    set clock_box [[$macro findITerm A_CLK] getBBox]
+    set macro_box [$macro getBBox]
+    set pin_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        set buffer_y [expr {[$macro_box yMin] - 16 * $dbu}]
+    } else {
+        set buffer_y [expr {[$macro_box yMax] + 12 * $dbu}]
+    }
+    $buffer setLocation [$clock_box xMin] $buffer_y
     $buffer setPlacementStatus PLACED
     puts "Macro clock: [$macro getName] beside [$twin getName], $best capture registers on the leaf below,\
         [expr {[llength [$source getITerms]] - 1}] loads on its source net"
     incr index
 }
 global_connect
+
+# CLOCK BALANCE
+# Branch roots are moved against the latest main-tree register at slow, and
+# early subtrees are then padded up to the arrival that 99% of the sinks
+# meet. SRAM clocks lead the registers by 0.45 ns at slow (about 0.3 ns at
+# fast). The SRAMs hold their inputs for 0.38 to 0.41 ns after A_CLK at the
+# fast corner, more than a register's clock-to-output, so with balanced
+# clocks every data, address and enable pin needed a delay cell; the read
+# path through the bank select gains the same lead.
+source flow/clock_balance.tcl
+set ::balance_index 0
+puts "Gated subtree roots moved beside their gates: [balance_gate_roots]"
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+balance_update
+balance_map_pins
+set branch_leads {{inst} {
+    if {[balance_is_gate $inst]} {
+        return 0.0
+    }
+    if {[string match clock_macro_buffer_* [$inst getName]]} {
+        return 0.45
+    }
+    return ""
+}}
+set macro_leads {{inst} {
+    if {[string match clock_macro_buffer_* [$inst getName]]} {
+        return 0.45
+    }
+    return ""
+}}
+foreach clock {core_clk fabric_clk} {
+    puts "Clock balance $clock: [balance_split_fanout $clock 8] nets over 8 loads split"
+    balance_update
+    balance_report $clock "after the builder"
+    set main_sinks {}
+    foreach entry [balance_tree $clock] {
+        lassign $entry net branch
+        if {$branch ne "main"} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isInputSignal] && ![balance_is_buffer $inst] && ![balance_is_gate $inst] && ![[$inst getMaster] isBlock]} {
+                lappend main_sinks $pin
+            }
+        }
+    }
+    set balance_target($clock) [lindex [balance_stats $main_sinks] 2]
+    puts [format "Clock balance %s: target %.3f ns" $clock $balance_target($clock)]
+    for {set round 1} {$round <= 2} {incr round} {
+        puts "Clock balance $clock, round $round: [balance_branch_roots $clock $balance_target($clock) $branch_leads] branch roots moved"
+        balance_update
+    }
+    balance_report $clock "branch roots moved"
+    balance_outliers $clock $balance_target($clock) 0.15
+    set balance_target($clock) [expr {max($balance_target($clock), [balance_percentile $clock 0.99])}]
+    puts [format "Clock balance %s: padded to %.3f ns" $clock $balance_target($clock)]
+    puts "Clock balance $clock: [balance_pad $clock $balance_target($clock) 0.11 0.2 $branch_leads] buffers added"
+    balance_update
+
+    # Padding moves the nets that the SRAM clocks hang on, so they are
+    # placed again on the padded tree.
+    puts "Clock balance $clock: [balance_branch_roots $clock $balance_target($clock) $macro_leads] SRAM clocks moved"
+    balance_update
+    puts "Clock balance $clock: [balance_pad $clock $balance_target($clock) 0.11 0.2 $branch_leads] buffers added"
+    balance_update
+    balance_report $clock "padded"
+    balance_outliers $clock $balance_target($clock) 0.15
+}
+detailed_placement
+estimate_parasitics -placement
+foreach clock {core_clk fabric_clk} {
+    balance_report $clock "legalized"
+}
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again once it exists.

@@ -1,5 +1,5 @@
 # POST-ROUTE REPAIR
-# Repairs timing, design rules and clock-pin slew on the routed block with
+# Repairs timing and design rules on the routed block with
 # the parasitics of the kit's extraction rules (flow/extract.tcl), the same
 # rules and corner scaling that sign-off extracts with, then routes only the
 # nets whose pins changed. Global-route estimates read setup about 0.4 ns and
@@ -78,22 +78,18 @@ global_route -start_incremental
 # so the fixes here are made one by one, with the timer read after each.
 
 # CLOCK-PIN SLEW
-# Sign-off holds clock-pin slew to 150 ps at the typical corner, which is
-# about 0.8 of the slow corner's. A clock buffer whose sinks slew over
-# 160 ps at slow takes the next size up. This goes first, since it moves
-# clock arrivals.
-set clock_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set resized_clock 0
+# The clock stage sizes and balances the tree, and nothing here changes a
+# clock net: an upsized driver is rerouted, and the new wire moved hold by
+# up to 0.4 ns on an earlier block. Clock pins over 160 ps at slow (about
+# 130 ps at typical) are only counted.
 set slow_clock_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }
     set worst_slew 0.0
-    set driver "NULL"
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
             continue
         }
         set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -101,22 +97,12 @@ foreach net [$block getNets] {
             set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
         }
     }
-    if {$worst_slew <= 0.16 || $driver eq "NULL"} {
-        continue
-    }
-    incr slow_clock_nets
-    set master [[$driver getMaster] getName]
-    set index [lsearch $clock_sizes $master]
-    if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
-        replace_cell [$driver getName] [lindex $clock_sizes [expr {$index + 1}]]
-        incr resized_clock
-        puts [format "Clock slew: %s %.3f ns at slow, %s to %s" [$net getName] $worst_slew $master \
-            [lindex $clock_sizes [expr {$index + 1}]]]
-    } else {
-        puts [format "Clock slew: %s %.3f ns at slow, driver %s left as it is" [$net getName] $worst_slew $master]
+    if {$worst_slew > 0.16} {
+        incr slow_clock_nets
+        puts [format "Clock slew: %s %.3f ns at slow" [$net getName] $worst_slew]
     }
 }
-puts "Clock slew: $slow_clock_nets clock nets over 160 ps at slow, $resized_clock drivers resized"
+puts "Clock slew: $slow_clock_nets clock nets over 160 ps at slow, left as built"
 
 # HEAVY NETS
 # Liberty allows 300 fF on most outputs and slews up to 2.5 ns at the slow
