@@ -257,3 +257,120 @@ eco-rtl:
 	patch -d $(dir $(ECO_RTL_DIR)) -p1 --fuzz=0 --batch --no-backup-if-mismatch < eco/ring_down.patch \
 		| tee $(dir $(ECO_RTL_DIR))patch.log
 	! grep -E 'offset|fuzz' $(dir $(ECO_RTL_DIR))patch.log
+
+# RING-DOWN ECO
+# The ring-down revision made on the base revision's routed database: the
+# patched RTL is synthesized with the flow's settings, and its changed
+# registers' cones are copied into the base layout, which is routed again
+# only where pins changed. ECO_BASE_DB and ECO_BASE_NETLIST name the base and
+# the netlist it was placed from; ECO_SOURCE holds the patched RTL.
+override ECO_DIR := $(abspath $(or $(ECO_DIR),build/flow_eco))
+ECO_BASE_DB ?= $(FLOW_DIR)/6_final.odb
+ECO_BASE_NETLIST ?= $(FLOW_DIR)/1_synth.v
+ECO_BASE_SPEF ?= $(basename $(ECO_LAST))
+ECO_SOURCE ?= $(ECO_RTL_DIR)
+ECO_FILES := $(addprefix $(abspath $(ECO_SOURCE))/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')))
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_DIR)/orfs NUM_CORES=4 VERILOG_FILES="$(ECO_FILES)"
+ECO_OPENROAD := openroad -threads 4 -no_init -exit
+ECO_LOGS := $(ECO_DIR)/logs
+
+.PHONY: eco-synth eco-ring-down eco-ring-down-gds
+
+eco-synth: $(ECO_DIR)/1_synth.v
+eco-ring-down: $(ECO_DIR)/6_final.odb
+eco-ring-down-gds: $(ECO_DIR)/6_final.gds
+
+$(ECO_FILES):
+	@echo "$@ is missing: run make eco-rtl, or give ECO_SOURCE"; exit 1
+
+$(ECO_DIR)/1_synth.v: $(ECO_FILES) flow/config.mk
+	mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
+	$(ECO_ORFS) do-yosys-canonicalize
+	$(ECO_ORFS) do-yosys
+	cp $(ECO_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(ECO_DIR)/reports/synth_stat.txt
+	cp $(ECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+
+# The base layout, the base netlist and the patched netlist are read in
+# sessions of their own and compared in flow/eco_cone.py, which writes the
+# edits.
+ECO_LEFS := $(KLAYOUT_LEFS)
+ECO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+define eco_dump
+	ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(ECO_LIBS)" ECO_DUMP_SOURCE=$(1) ECO_DUMP_OUT=$(ECO_DIR)/dump/$(2).txt \
+		$(ECO_OPENROAD) flow/eco_dump.tcl > $(ECO_LOGS)/dump_$(2).log 2>&1
+endef
+
+$(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/1_synth.v $(ECO_BASE_NETLIST) $(ECO_BASE_DB) flow/eco_dump.tcl flow/eco_cone.py
+	mkdir -p $(ECO_DIR)/dump $(ECO_LOGS) $(ECO_DIR)/reports
+	$(call eco_dump,$(ECO_DIR)/1_synth.v,patched)
+	$(call eco_dump,$(abspath $(ECO_BASE_NETLIST)),base)
+	$(call eco_dump,$(abspath $(ECO_BASE_DB)),layout)
+	python3 flow/eco_cone.py --patched $(ECO_DIR)/dump/patched.txt --base $(ECO_DIR)/dump/base.txt \
+		--layout $(ECO_DIR)/dump/layout.txt --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		--tcl $@.new --report $(ECO_DIR)/reports/eco_cone.rpt 2>&1 | tee $(ECO_LOGS)/eco_cone.log
+	mv $@.new $@
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_ring_down.tcl flow/grt_setup.tcl flow/rc.tcl
+	ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) $(ECO_OPENROAD) flow/eco_ring_down.tcl 2>&1 \
+		| tee $(ECO_LOGS)/eco_ring_down.log
+	echo 'read_db $@; save_image -resolution 2.0 $(ECO_DIR)/reports/6_final.png' | $(ECO_OPENROAD) \
+		> $(ECO_LOGS)/6_final_image.log 2>&1
+
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+		--output $(ECO_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(ECO_DIR) \
+		--map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_DIR)/6_final.def \
+		-rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_LOGS)/6_gds.log
+
+# The ECO against its base: instances moved, macros, power grid, clock
+# drivers.
+.PHONY: check-eco-frozen check-eco-frozen-selftest
+
+check-eco-frozen:
+	mkdir -p $(ECO_LOGS)
+	ECO_FROZEN_BASE=$(abspath $(ECO_BASE_DB)) ECO_FROZEN_DB=$(ECO_DIR)/6_final.odb \
+		$(ECO_OPENROAD) scripts/check_eco_frozen.tcl 2>&1 | tee $(ECO_LOGS)/check_eco_frozen.log
+
+# The base against itself must pass, and against a copy with one plane macro
+# moved by 10 um must fail on that macro.
+check-eco-frozen-selftest:
+	mkdir -p $(ECO_DIR)/selftest
+	ECO_FROZEN_BASE=$(abspath $(ECO_BASE_DB)) ECO_FROZEN_DB=$(abspath $(ECO_BASE_DB)) \
+		$(ECO_OPENROAD) scripts/check_eco_frozen.tcl > $(ECO_DIR)/selftest/unchanged.log 2>&1 \
+		|| { echo "check-eco-frozen-selftest: FAIL, the base against itself failed"; exit 1; }
+	echo 'read_db $(abspath $(ECO_BASE_DB)); foreach inst [[ord::get_db_block] getInsts] { \
+		if {[[$$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} { \
+		lassign [$$inst getLocation] x y; $$inst setPlacementStatus PLACED; \
+		$$inst setLocation [expr {$$x + 10000}] $$y; puts "moved [$$inst getName]"; break } }; \
+		write_db $(ECO_DIR)/selftest/macro_moved.odb' \
+		| $(ECO_OPENROAD) > $(ECO_DIR)/selftest/move.log 2>&1
+	grep -q '^moved ' $(ECO_DIR)/selftest/move.log \
+		|| { echo "check-eco-frozen-selftest: FAIL, no macro moved"; exit 1; }
+	if ECO_FROZEN_BASE=$(abspath $(ECO_BASE_DB)) ECO_FROZEN_DB=$(ECO_DIR)/selftest/macro_moved.odb \
+		$(ECO_OPENROAD) scripts/check_eco_frozen.tcl > $(ECO_DIR)/selftest/check.log 2>&1; then \
+		echo "check-eco-frozen-selftest: FAIL, a moved macro passed"; exit 1; fi
+	grep -q "^FAIL: macro $$(sed -n 's/^moved //p' $(ECO_DIR)/selftest/move.log | sed 's/[][\\.$$]/\\&/g') at" \
+		$(ECO_DIR)/selftest/check.log \
+		|| { echo "check-eco-frozen-selftest: FAIL, the moved macro was not named"; exit 1; }
+	echo "check-eco-frozen-selftest: PASS, the base passes and the moved macro fails"
+
+# Extraction of the ECO and timing of base and ECO, each on its own
+# extraction (the base's is that of its last routed stage).
+.PHONY: eco-ring-down-timing
+
+$(ECO_DIR)/6_final.slow.spef: $(ECO_DIR)/6_final.odb flow/extract.tcl
+	EXTRACT_DB=$< EXTRACT_SPEF=$(ECO_DIR)/6_final.spef $(ECO_OPENROAD) flow/extract.tcl \
+		> $(ECO_LOGS)/6_final_extract.log 2>&1
+	grep -q '^\*C_UNIT 1 PF$$' $(ECO_DIR)/6_final.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO_DIR)/6_final.spef > $(ECO_DIR)/6_final.fast.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO_DIR)/6_final.spef > $@
+
+eco-ring-down-timing: $(ECO_DIR)/6_final.slow.spef flow/eco_ring_down_report.tcl
+	REPORT_DB=$(abspath $(ECO_BASE_DB)) REPORT_SPEF=$(abspath $(ECO_BASE_SPEF)) $(ECO_OPENROAD) \
+		flow/eco_ring_down_report.tcl > $(ECO_DIR)/reports/timing_base.rpt 2>&1
+	REPORT_DB=$(ECO_DIR)/6_final.odb REPORT_SPEF=$(ECO_DIR)/6_final $(ECO_OPENROAD) \
+		flow/eco_ring_down_report.tcl > $(ECO_DIR)/reports/timing_eco.rpt 2>&1
+	grep -H '^Timing:' $(ECO_DIR)/reports/timing_base.rpt $(ECO_DIR)/reports/timing_eco.rpt
