@@ -142,3 +142,60 @@ typical Liberty and global-route parasitics:
 
 This change was not carried through detailed routing and sign-off. The pins
 that remain are the gated interpolator transport leaves.
+
+Planned tree and balance (5fc4954)
+----------------------------------
+
+The tree of the clean run of 8a02fcb reached its registers at 2.89 to
+4.12 ns at slow on the routed block, and its SRAM clock pins at 2.93 to
+3.73 ns (``make targets`` on that block with its extraction). Three causes
+were found in the tree builder's output:
+
+- The clock port's driver carried 0.25 pF of wire to the first tree buffer
+  in the middle of the core, 0.42 ns at slow.
+- The builder times the 74 clock gates as macro sinks and pads every other
+  branch to the slowest gated one: 12 to 14 delay buffers (1.2 to 1.4 ns)
+  stood at the root of every register path.
+- Each gate, a one-strength cell, drove the wire to its subtree's first
+  buffer at the middle of the subtree's sinks, so gated branches came out
+  0.6 to 1.7 ns behind their neighbours once the padding was gone. The
+  write-data gate was the slowest of them.
+
+The clock stage (``flow/cts.tcl``, ``flow/clock_balance.tcl``) now puts a
+buf_16 beside each clock pin, builds the tree without the builder's
+insertion-delay model, with buf_16 trunks every 300 um and buf_8 leaves,
+and then balances it at slow:
+
+- each gated subtree's first buffer moves beside its gate;
+- each branch root (clock gate, SRAM clock buffer) is moved to the main-tree
+  net whose arrival puts its sinks on the target, the latest main-tree
+  register;
+- early subtrees, and registers that share a net with later branches, get
+  buffer chains at their top, up to the arrival that 99% of sinks meet;
+- SRAM clocks are placed again on the padded tree, 0.45 ns ahead of the
+  registers. The SRAMs hold their inputs 0.38 to 0.41 ns after ``A_CLK`` at
+  the fast corner (Liberty ``hold_rising`` of ``A_DIN``), more than a
+  register's clock-to-output, so with balanced clocks every SRAM input pin
+  needed a delay cell.
+
+Nets over eight loads, which the builder gave some gated subtree roots, are
+split by a twin driver. The post-route stage no longer sizes clock drivers.
+
+The clock stage of the clean run of 5fc4954 (placement estimates, slow,
+with the SDC's derates)::
+
+    Clock balance core_clk, after the builder: 6056 sinks, arrival 2.051 to 3.729 ns (mean 2.747), spread 1.678 ns
+    Clock balance core_clk, branch roots moved: 6056 sinks, arrival 2.056 to 3.084 ns (mean 2.672), spread 1.029 ns
+    Clock balance core_clk: 1220 buffers added
+    Clock balance core_clk: 9 SRAM clocks moved
+    Clock balance core_clk: 201 buffers added
+    Clock balance core_clk, legalized: 6056 sinks, arrival 2.514 to 3.508 ns (mean 3.013), spread 0.995 ns
+    Clock balance fabric_clk, legalized: 224 sinks, arrival 1.801 to 2.101 ns (mean 1.891), spread 0.300 ns
+    [INFO RSZ-0032] Inserted 667 hold buffers.
+
+The spread counts the SRAM clocks' intended lead. The balance does not
+reach the targets: 1,421 buffer chains were needed on core_clk, since the
+builder's tree itself spreads its leaves over 0.65 ns (corners of channel A
+late, the middle early), and chains balanced at slow are not balanced at
+fast, where a chain of small buffers is relatively quicker than a trunk
+stage.

@@ -133,3 +133,39 @@ the reroute, and the wider target is kept to SRAM pins.
 
 This is a trial on a working build, not a clean run: ``make signoff`` of
 9b23c9f, with two rounds by default, has not been run.
+
+Stage report against sign-off at fast (81 against 4)
+----------------------------------------------------
+
+The stage's report on the trial block (``reports/5_eco_2.rpt``) counted 81
+hold misses at fast where sign-off counted 4. We read the same block at
+fast in three sessions of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - worst hold, fast
+     - failing endpoints
+   * - slow and fast loaded, the stage's SPEF, SDC read before the SPEF
+     - -0.059 ns
+     - 81
+   * - fast alone, the stage's SPEF, SDC read before the SPEF
+     - -0.059 ns
+     - 81
+   * - fast alone, sign-off's SPEF, SDC read before the SPEF
+     - -0.059 ns
+     - 81
+   * - slow and fast loaded, the stage's SPEF, SDC read after the SPEF
+     - -0.059 ns
+     - 4 (the four of sign-off)
+
+Neither the corners nor the extraction made the difference: the order did.
+The port budgets count from a reference register at the mean clock arrival,
+which ``at_mean_arrival`` picks when the SDC is read. Read before the SPEF,
+it picks that register on arrivals without wire delay, and 77 input-port
+paths (``pass_in`` into ``u_pass_through.west_data``, ``line_in`` into
+``u_line_writer``) were timed against a register that is not at the mean.
+Sign-off reads the SPEF first. The stage's hold repair was not misled,
+since it reads the SDC again after the SPEF before choosing delay cells,
+but its report and its first setup and design-rule passes were.
