@@ -311,9 +311,19 @@ $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/1_synth.v $(ECO_BASE_NETLIST) $(ECO_BASE_DB
 		--tcl $@.new --report $(ECO_DIR)/reports/eco_cone.rpt 2>&1 | tee $(ECO_LOGS)/eco_cone.log
 	mv $@.new $@
 
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_ring_down.tcl flow/grt_setup.tcl flow/rc.tcl
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_ring_down.tcl flow/grt_setup.tcl flow/rc.tcl
 	ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) $(ECO_OPENROAD) flow/eco_ring_down.tcl 2>&1 \
 		| tee $(ECO_LOGS)/eco_ring_down.log
+
+# Antenna rounds, each in a session of its own, then fill.
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_route.odb flow/eco_ring_down_finish.tcl
+	rm -f $@.new $(ECO_LOGS)/eco_finish.log
+	for round in 1 2 3; do \
+		ECO_DIR=$(ECO_DIR) ECO_LAST_ROUND=$$([ $$round = 3 ] && echo 1 || echo 0) $(ECO_OPENROAD) \
+			flow/eco_ring_down_finish.tcl 2>&1 | tee -a $(ECO_LOGS)/eco_finish.log; \
+		test -f $@.new && break; \
+	done
+	mv $@.new $@
 	echo 'read_db $@; save_image -resolution 2.0 $(ECO_DIR)/reports/6_final.png' | $(ECO_OPENROAD) \
 		> $(ECO_LOGS)/6_final_image.log 2>&1
 
@@ -359,7 +369,7 @@ check-eco-frozen-selftest:
 
 # Extraction of the ECO and timing of base and ECO, each on its own
 # extraction (the base's is that of its last routed stage).
-.PHONY: eco-ring-down-timing
+.PHONY: eco-ring-down-timing eco-ring-down-image
 
 $(ECO_DIR)/6_final.slow.spef: $(ECO_DIR)/6_final.odb flow/extract.tcl
 	EXTRACT_DB=$< EXTRACT_SPEF=$(ECO_DIR)/6_final.spef $(ECO_OPENROAD) flow/extract.tcl \
@@ -374,3 +384,7 @@ eco-ring-down-timing: $(ECO_DIR)/6_final.slow.spef flow/eco_ring_down_report.tcl
 	REPORT_DB=$(ECO_DIR)/6_final.odb REPORT_SPEF=$(ECO_DIR)/6_final $(ECO_OPENROAD) \
 		flow/eco_ring_down_report.tcl > $(ECO_DIR)/reports/timing_eco.rpt 2>&1
 	grep -H '^Timing:' $(ECO_DIR)/reports/timing_base.rpt $(ECO_DIR)/reports/timing_eco.rpt
+
+eco-ring-down-image: $(ECO_DIR)/6_final.odb flow/eco_ring_down_image.tcl
+	IMAGE_DB=$< IMAGE_PATCH=$(ECO_DIR)/eco_patch.tcl IMAGE_OUT=$(ECO_DIR)/reports/eco_ring_down.png \
+		openroad -threads 4 -no_init -gui flow/eco_ring_down_image.tcl > $(ECO_LOGS)/eco_ring_down_image.log 2>&1

@@ -14,6 +14,7 @@ MASK = (1 << PATTERNS) - 1
 RARE = 48
 FANOUT_LIMIT = 8
 GATE_RADIUS = 120.0
+SCAN_DELAY = "sg13g2_dlygate4sd3_1"
 FLOP_RADIUS = 250.0
 
 
@@ -388,20 +389,29 @@ def main():
         layout_flop[register_key(inst)] = inst
     spare = {inst for inst in layout.insts if inst.startswith("spare_")}
 
+    def is_delay(inst):
+        return layout.master(inst).startswith("sg13g2_dlygate") or re.match(r"(eco_)?hold", inst) is not None
+
     def head_of(inst, pin):
-        """The pin to rewire for an endpoint: buffers and delay cells in front
-        of it that serve it alone stay in front of it."""
+        """The pin to rewire for an endpoint. Buffers and delay cells that
+        serve the endpoint alone stay in front of it; the delay cells of a
+        hold fix that it shares with others are returned to be copied."""
         chain = []
         while True:
             net = layout.pins[inst][pin] if inst else layout.ports[pin][0]
             driver = layout.driver.get(net)
-            if driver is None or driver[0] == "" or len(layout.loads[net]) != 1:
-                return inst, pin, chain
-            master = layout.master(driver[0])
-            if not re.match(r"sg13g2_(buf|dlygate)", master):
-                return inst, pin, chain
+            if driver is None or driver[0] == "" or not re.match(r"sg13g2_(buf|dlygate)", layout.master(driver[0])):
+                return inst, pin, chain, []
+            if len(layout.loads[net]) != 1:
+                break
             chain.append(net)
             inst, pin = driver[0], "A"
+        delays = []
+        while driver and driver[0] and re.match(r"sg13g2_(buf|dlygate)", layout.master(driver[0])):
+            if is_delay(driver[0]):
+                delays.insert(0, layout.master(driver[0]))
+            driver = layout.driver.get(layout.pins[driver[0]]["A"])
+        return inst, pin, chain, delays
 
     layout_key = {}
     for key in changed:
@@ -418,9 +428,10 @@ def main():
         elif kind == "enable":
             layout_key[key] = (name, "GATE")
     heads = {}
+    delays = {}
     rewired = set()
     for key, (inst, pin) in layout_key.items():
-        head_inst, head_pin, chain = head_of(inst, pin)
+        head_inst, head_pin, chain, delays[key] = head_of(inst, pin)
         heads[key] = (head_inst, head_pin)
         rewired.update(chain)
 
@@ -545,6 +556,12 @@ def main():
             source = realize(patched.pins[inst][pin])
         else:
             source = realize(patched.pins[name]["GATE"])
+        for master in delays[key]:
+            name = fresh("delay")
+            record = add_cell(name, master, "hold fix of " + key)
+            record["inputs"]["A"] = source
+            source = ("net", fresh("net"))
+            record["outputs"]["X"] = source[1]
         rewires.append((heads[key], source, key))
     unreached = [key for key in changed if key not in layout_key and key.split(":", 1)[1] not in new_registers]
     if unreached:
@@ -783,9 +800,18 @@ def main():
             enable = min((net for net in enables if len(layout.loads[net]) + enable_added[net] < FANOUT_LIMIT),
                          key=lambda net: distance(driver_location(net), record["position"]))
         enable_added[enable] += 1
-        record["inputs"]["SCD"] = ("net", layout.pins[inst]["Q"])
         record["inputs"]["SCE"] = ("net", enable)
-        stitches.append((record["name"], inst, head))
+        # Each new link gets a delay cell: the new flop's leaf is not its
+        # neighbours', and the links had no hold repair.
+        links = []
+        for source in (layout.pins[inst]["Q"], record["outputs"]["Q"]):
+            delay = add_cell(fresh("delay"), SCAN_DELAY, "scan link")
+            delay["inputs"]["A"] = ("net", source)
+            delay["outputs"]["X"] = fresh("net")
+            delay["position"] = record["position"]
+            links.append(delay["outputs"]["X"])
+        record["inputs"]["SCD"] = ("net", links[0])
+        stitches.append((record["name"], inst, head, links[1]))
 
     # TCL
     # A spare gate keeps its name; a spare flop takes its register's.
@@ -831,8 +857,7 @@ def main():
             else:
                 out.write(f"eco_connect_port {quote(pin)} {quote(source[1])}\n")
         out.write("\n# SCAN\n")
-        for name, previous, (inst, pin) in stitches:
-            new_q = new_cells[name]["outputs"]["Q"]
+        for name, previous, (inst, pin), new_q in stitches:
             if inst:
                 out.write(f"eco_connect {quote(inst)} {pin} {quote(new_q)}\n")
             else:
@@ -840,10 +865,11 @@ def main():
 
     # SUMMARY
     flops_new = [r for r in new_cells.values() if "flop" in r]
-    gates_new = [r for r in new_cells.values() if "flop" not in r]
+    delays_new = [r for r in new_cells.values() if r["origin"] == "scan link" or r["origin"].startswith("hold fix")]
+    gates_new = [r for r in new_cells.values() if "flop" not in r and r not in delays_new]
     say(f"New registers: {len(flops_new)}, {sum(1 for r in flops_new if r['spare'])} on spare flops")
     say(f"Gates copied: {len(gates_new)}, {sum(1 for r in gates_new if r['spare'])} on spare gates; "
-        f"tie cells: {len(ties)}")
+        f"tie cells: {len(ties)}; delay cells: {len(delays_new)}")
     say(f"Endpoints rewired: {len(rewires)}")
     for record in sorted(new_cells.values(), key=lambda r: r["name"]):
         x, y = record["position"]
@@ -852,7 +878,7 @@ def main():
             f" for {record['origin']}")
     for name, net, gap in clock_moves:
         say(f"Clock: {name} joins {net}, {gap:.1f} um from its sinks' centre")
-    for name, previous, head in stitches:
+    for name, previous, head, link in stitches:
         say(f"Scan: {name} follows {previous}")
     for (inst, pin), source, key in rewires:
         say(f"Rewire: {key} at {inst or 'port'}/{pin} from {source[1]}")

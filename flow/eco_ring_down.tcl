@@ -244,22 +244,7 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 # DETAILED ROUTE
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 
-# ANTENNAS
-# As in the post-route stage: up to three rounds of diodes and reroute.
-for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
-    if {![check_antennas -report_file $reports/eco_antennas.rpt]} {
-        break
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/eco_antennas.rpt
-
-# FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog $eco_dir/6_final.v
+# The antenna repair and fill follow in flow/eco_ring_down_finish.tcl, a
+# session to each round: a second repair_antennas in this session crashed
+# in its diode placement (signal 11 in dbInst::getBBox) on the trial block.
+write_db $eco_dir/eco_route.odb

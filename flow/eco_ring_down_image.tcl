@@ -1,5 +1,6 @@
-# Picture of the ECO around its cells: new cells in highlight group 0,
-# reused spares in group 1, cells whose input was rewired in group 2.
+# Highlights need the GUI, so this runs as openroad -gui on the offscreen
+# platform and exits itself. New cells are group 0 (green), reused spares
+# group 1 (yellow), cells with a rewired input group 2 (cyan).
 read_db $::env(IMAGE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,4 +48,5 @@ set area [lmap value [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [
 puts "Image area: $area um"
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/Metal1" visible true
-save_image -area $area -resolution 0.4 $::env(IMAGE_OUT)
+save_image -area $area -resolution 0.8 $::env(IMAGE_OUT)
+exit
