@@ -14,8 +14,8 @@ MASK = (1 << PATTERNS) - 1
 RARE = 48
 FANOUT_LIMIT = 8
 GATE_RADIUS = 120.0
-SCAN_DELAY = "sg13g2_dlygate4sd3_1"
 FLOP_RADIUS = 250.0
+SCAN_DELAY = "sg13g2_dlygate4sd3_1"
 
 
 # LIBERTY
@@ -435,10 +435,12 @@ def main():
         heads[key] = (head_inst, head_pin)
         rewired.update(chain)
 
+    # A port's own net is left to its buffer, so a new load never lengthens
+    # it; the buffer's output carries the same signature.
     classes = defaultdict(list)
     for net, value in layout_values.items():
         driver = layout.driver.get(net)
-        if driver is None or net in rewired or layout.sigtype.get(net) == "CLOCK":
+        if driver is None or not driver[0] or net in rewired or layout.sigtype.get(net) == "CLOCK":
             continue
         if driver[0]:
             master = layout.master(driver[0])

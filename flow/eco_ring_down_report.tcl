@@ -1,13 +1,14 @@
 # TIMING OF ONE DATABASE
 # Read on its own extraction, one session a database, so that the base and
-# the ECO are read alike.
+# the ECO are read alike. The SDC comes after the SPEF: read before it, the
+# port budgets' reference register is picked on unannotated arrivals.
 source flow/corners.tcl
 read_db $::env(REPORT_DB)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(REPORT_SPEF).$corner.spef
 }
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 foreach corner {slow fast} {
     foreach delay {max min} {
@@ -17,6 +18,8 @@ foreach corner {slow fast} {
         foreach path $paths {
             if {[get_property $path slack] < 0} {
                 incr violating
+                puts [format "Violating: %-5s %-5s %7.3f ns at %s" $corner $delay [get_property $path slack] \
+                    [get_full_name [get_property $path endpoint]]]
             }
         }
         puts [format "Timing: %-5s %-5s worst %7.3f ns, %d violating endpoints" $corner \
