@@ -85,6 +85,11 @@ proc balance_map_pins {} {
     }
 }
 
+proc balance_slew {db_pin} {
+    balance_arrival $db_pin
+    return [get_property [dict get $::balance_pins [$db_pin getId]] slew_max]
+}
+
 proc balance_arrival {db_pin} {
     set id [$db_pin getId]
     if {![dict exists $::balance_pins $id]} {
@@ -162,10 +167,18 @@ proc balance_report {clock label} {
         set fanout [expr {max($fanout, [llength [$net getITerms]] - 1)}]
     }
     foreach pin $sinks {
-        set slew [expr {max($slew, [get_property [dict get $::balance_pins [$pin getId]] slew_max])}]
+        set slew [expr {max($slew, [balance_slew $pin])}]
     }
-    puts [format "Clock balance %s, %s: %d sinks, arrival %.3f to %.3f ns (mean %.3f), spread %.3f ns, largest fanout %d, sink slew up to %.3f ns" \
-        $clock $label [llength $sinks] $earliest $latest $mean [expr {$latest - $earliest}] $fanout $slew]
+    set gate_slew 0.0
+    foreach entry [balance_tree $clock] {
+        foreach pin [[lindex $entry 0] getITerms] {
+            if {[$pin isInputSignal] && [balance_is_gate [$pin getInst]] && [[$pin getMTerm] getName] eq "CLK"} {
+                set gate_slew [expr {max($gate_slew, [balance_slew $pin])}]
+            }
+        }
+    }
+    puts [format "Clock balance %s, %s: %d sinks, arrival %.3f to %.3f ns (mean %.3f), spread %.3f ns, largest fanout %d, slew up to %.3f ns at sinks and %.3f ns at gates" \
+        $clock $label [llength $sinks] $earliest $latest $mean [expr {$latest - $earliest}] $fanout $slew $gate_slew]
 }
 
 proc balance_distance {a b} {
@@ -204,9 +217,12 @@ proc balance_gate_roots {} {
 }
 
 # BRANCH ROOTS
-# Each branch root moves to the main-tree net within 700 um whose driver's
+# Each branch root moves to the main-tree net within 500 um whose driver's
 # arrival, plus 0.4 ns a millimetre of wire, comes nearest below the arrival
-# that puts the branch's mean sink on the target, up to the fanout limit.
+# that puts the branch's mean sink on the target, up to the fanout limit. A
+# clock gate more than 150 um from that net is fed by a buffer beside the
+# net's driver, which carries the wire, so that neither the tree net nor the
+# gate's clock pin sees its slew.
 proc balance_branch_roots {clock target lead_of} {
     set block [ord::get_db_block]
     set tree [balance_tree $clock]
@@ -253,22 +269,49 @@ proc balance_branch_roots {clock target lead_of} {
                     continue
                 }
                 set distance [balance_distance $candidate_driver $inst]
-                if {$distance > 700.0} {
+                if {$distance > 500.0} {
                     continue
                 }
                 set predicted [expr {$arrival + 0.4e-3 * $distance}]
+                if {[balance_is_gate $inst] && $distance > 150.0} {
+                    set predicted [expr {$predicted + 0.1}]
+                }
                 if {$predicted > $wanted + 0.03} {
                     continue
                 }
                 if {$wanted - $predicted < $best_error} {
                     set best $candidate_net
                     set best_error [expr {$wanted - $predicted}]
+                    set best_distance $distance
+                    set best_driver $candidate_driver
                 }
             }
-            if {$best ne "NULL" && $best ne $net} {
-                $pin disconnect
-                $pin connect $best
-                incr moved
+            if {$best eq "NULL" || $best eq $net} {
+                continue
+            }
+            if {[balance_is_gate $inst] && $best_distance > 150.0} {
+                set feeder [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_feed_$::balance_index]
+                set feeder_net [odb::dbNet_create $block clock_feed_net_$::balance_index]
+                incr ::balance_index
+                $feeder_net setSigType CLOCK
+                [$feeder findITerm A] connect $best
+                [$feeder findITerm X] connect $feeder_net
+                $feeder setLocation {*}[$best_driver getLocation]
+                $feeder setPlacementStatus PLACED
+                set best $feeder_net
+            }
+            set old_driver [balance_driver $net]
+            $pin disconnect
+            $pin connect $best
+            incr moved
+
+            # A feeder left with no load goes
+            if {$old_driver ne "NULL" && [string match clock_feed_* [[$old_driver getInst] getName]]
+                    && [llength [$net getITerms]] == 1} {
+                set feeder [$old_driver getInst]
+                [$feeder findITerm A] disconnect
+                odb::dbInst_destroy $feeder
+                odb::dbNet_destroy $net
             }
         }
     }
@@ -278,7 +321,9 @@ proc balance_branch_roots {clock target lead_of} {
 # PADDING
 # Walking down from the root, a subtree whose latest sink is early by more
 # than the tolerance gets a chain of buffers at its top, one for each step
-# of delay it lacks. A chain that drives registers ends in a stronger one.
+# of delay it lacks. A chain that drives a group of registers starts beside
+# their driver and ends in a stronger buffer, so that their wire is driven as
+# before.
 proc balance_pad {clock target step tolerance lead_of} {
     set block [ord::get_db_block]
     set root [[$block findBTerm $clock] getNet]
@@ -335,12 +380,16 @@ proc balance_pad {clock target step tolerance lead_of} {
     foreach entry $plan {
         lassign $entry pins count
         set inst [[lindex $pins 0] getInst]
+        if {[llength $pins] > 1} {
+            set inst [[balance_driver [[lindex $pins 0] getNet]] getInst]
+        }
         for {set i 0} {$i < $count} {incr i} {
-            set name clock_pad_$::balance_index
+            set index $::balance_index
+            set name clock_pad_$index
             incr ::balance_index
-            set master [expr {$i == 0 && [llength $pins] > 1 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+            set master [expr {$i == 0 && [llength $pins] > 1 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-            set pad_net [odb::dbNet_create $block $name]
+            set pad_net [odb::dbNet_create $block clock_pad_net_$index]
             $pad_net setSigType CLOCK
             set source [[lindex $pins 0] getNet]
             foreach pin $pins {
@@ -408,10 +457,11 @@ proc balance_split_fanout {clock limit} {
             lappend sorted [list $x $pin]
         }
         set sorted [lsort -integer -index 0 $sorted]
-        set name clock_split_$::balance_index
+        set index $::balance_index
+        set name clock_split_$index
         incr ::balance_index
         set twin [odb::dbInst_create $block [$inst getMaster] $name]
-        set twin_net [odb::dbNet_create $block $name]
+        set twin_net [odb::dbNet_create $block clock_split_net_$index]
         $twin_net setSigType CLOCK
         [balance_input $twin] connect $source
         [balance_output $twin] connect $twin_net

@@ -24,14 +24,16 @@ foreach inst [$block getInsts] {
 # CLOCK ROOTS
 # Each clock port drives one strong buffer beside its pin. Otherwise the
 # port's own driver carries the wire to the tree's first buffer in the
-# middle of the core (0.25 pF, 0.4 ns at slow).
+# middle of the core (0.25 pF, 0.4 ns at slow). A net never takes the name of
+# a cell here: SPEF writes a net's inner nodes as NET:N, which a reader then
+# takes for a pin of the cell, and the net is left partly unannotated.
 set dbu [$block getDbUnitsPerMicron]
 foreach clock {core_clk fabric_clk} {
     set port [$block findBTerm $clock]
     set port_net [$port getNet]
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_$clock]
-    set root_net [odb::dbNet_create $block clock_root_$clock]
+    set root_net [odb::dbNet_create $block clock_root_net_$clock]
     $root_net setSigType CLOCK
     foreach pin [$port_net getITerms] {
         $pin disconnect

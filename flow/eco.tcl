@@ -16,17 +16,19 @@ set round $::env(ECO_ROUND)
 
 read_db $in_db
 set_dont_use $::env(DONT_USE_CELLS)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source flow/rc.tcl
 set block [ord::get_db_block]
 
+# The port budgets' reference register is picked when the SDC is read, so
+# the SDC follows the SPEF, as in sign-off.
 proc read_extracted {} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::spef_prefix.$corner.spef
     }
 }
 read_extracted
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 proc worst {corner delay} {
     get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0] slack

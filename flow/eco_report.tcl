@@ -3,11 +3,14 @@
 # the stage's record; the judgement is sign-off's.
 source flow/corners.tcl
 read_db $::env(ECO_OUT)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF).$corner.spef
 }
+
+# The port budgets' reference register is picked when the SDC is read, so
+# the SDC follows the SPEF, as in sign-off.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 set reports $::env(FLOW_DIR)/reports
 set summary [open $reports/5_eco_$::env(ECO_ROUND).rpt w]
 foreach corner {slow fast} {
