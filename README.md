@@ -13,93 +13,122 @@ port and register reference `doc/interface.rst`, and the integration notes
 
 ![routed layout](runs/routed.png)
 
-Routed layout of the clean run of commit 8a02fcb (`runs/routed.png`; the
+Routed layout of the clean run of commit 5fc4954 (`runs/routed.png`; the
 first layout, of a041d91, is `runs/routed_first.png`).
 
 ## Targets and results
 
 The design is **not signed off**. The latest whole sign-off run is
-`signoff_fence` (`runs/signoff_fence.rst`): `make signoff` from a clean
-checkout of commit 8a02fcb built every stage to GDS in 1 h 48 min and ran
+`signoff_tree` (`runs/signoff_tree.rst`): `make signoff` from a clean
+checkout of commit 5fc4954 built every stage to GDS in 2 h 21 min and ran
 the whole `signoff run` in both modes at every corner, with the verdict
-`SIGNOFF FAIL`: 26 checks passed, LVS and DRC (main decks) among them, and
-slack (hold), clocks, electrical and record failed. Every sign-off miss of
-that run is a row in `signoff/pending`. The record miss was the missing
-`runs/signoff.csv`, which a `--record` run on the same build then wrote.
-Figures below are from that run unless a row names another; all runs are
-listed in `runs/runs.csv`.
+`SIGNOFF FAIL`. Every timing, clock and electrical item passed, as did
+LVS, DRC on the main decks, routing, antennas, the grid and the mutants.
+The failures have one cause of the flow's own: the clock stage gave new
+clock buffers and their nets the same names, so the final netlist does not
+compile (rtl, equiv, structure, crossings, power, ir and gatesim could not
+run) and 1,015 clock nets were read partly unannotated. The timing figures
+below are therefore provisional. Commit 81fa43c names every net apart; its
+clean run had not finished at the commit of this README. The old pending
+rows for hold, clock-pin slew, port skew and SRAM pin slew are gone, since
+those items now pass; `record` stays pending until a `--record` run.
+All runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_fence` bench (8a02fcb) |
-| size | about 30,000 cells | 29,860 logic cells at `LANES = 6` (size check) | `signoff_fence` (8a02fcb) |
-| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.442 ns (bank-select path) | `signoff_fence` (8a02fcb) |
-| setup, typical and fast | slack >= 0 | +2.246 ns, +3.121 ns | `signoff_fence` (8a02fcb) |
-| hold, 50 ps, slow, typical, fast | slack >= 0 | **-0.407, -0.312, -0.313 ns** on 30, 210, 487 endpoints (mostly SRAM write data) | `signoff_fence` (8a02fcb) |
-| clock-pin slew at typical | at most 150 ps | **176 ps** on 2 of 6,010 pins | `signoff_fence` (8a02fcb) |
-| port skew, core_clk, slow | at most 0.5 ns | **0.523 ns** on 1 of 302 port registers | `signoff_fence` (8a02fcb) |
-| electrical limits | within Liberty limits | capacitance passes; **slew over** on 10 SRAM data pins at slow (1.29 ns against 0.595 ns) | `signoff_fence` (8a02fcb) |
-| port budgets | as locked | passed (`sdc`, `constrained`) | `signoff_fence` (8a02fcb) |
-| utilization | 52%, which fixes the outline at RTL freeze | 52.59% placed; 54.09% routed (the own `targets` check fails it, window 52% +/- 2) | `signoff_fence` (8a02fcb) |
-| outline | near 1.6:1 | 3,418.08 x 2,192.40 um core, 1.559 | `signoff_fence` (8a02fcb) |
-| static IR drop | 3% per rail | 0.12% (`ir` passed) | `signoff_fence` (8a02fcb) |
-| routing, antennas, LVS | clean | passed, 0 router violations | `signoff_fence` (8a02fcb) |
-| DRC | clean | main decks: passed; main and extra decks on the first layout: no marker | `signoff_fence` (8a02fcb), `drc_first` (a041d91) |
-| coverage | 90% lines and branches | 99.4% lines, 98.9% branches | `signoff_fence` (8a02fcb) |
-| mutants | 26 of 30, 14 of 20 control | 26 of 30 (86.7%), 15 of 20 (75%) | `signoff_fence` (8a02fcb) |
+| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_tree` bench (5fc4954) |
+| size | about 30,000 cells | 37,298 synthesized cells with the write-data copies (`LANES = 6`; size check passes) | `signoff_tree` (5fc4954) |
+| die area (locked goal) | at most 7,616,000 um2 | 7,616,000 um2 (goals pass) | `signoff_tree` (5fc4954) |
+| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.346 ns (bank-select path), provisional | `signoff_tree` (5fc4954) |
+| hold, 50 ps, every corner and mode | slack >= 0 | +0.037 ns worst, none failing, provisional | `signoff_tree` (5fc4954) |
+| clock-pin slew at typical | at most 150 ps | 80.9 ps, provisional | `signoff_tree` (5fc4954) |
+| port skew | within 0.5 ns of the mean | 0.255 ns, provisional | `signoff_tree` (5fc4954) |
+| electrical limits (SRAM pins included) | within Liberty limits | pass, provisional | `signoff_tree` (5fc4954) |
+| port budgets | as locked | passed (`sdc`, `constrained`) | `signoff_tree` (5fc4954) |
+| utilization | 52%, which fixes the outline at RTL freeze | **54.58% routed** (own window 52% +/- 2 fails); 52.81% placed | `signoff_tree` (5fc4954) |
+| clock tree (own targets, slow, routed) | skew 0.3 ns core_clk (SRAM clocks included), 0.2 ns fabric_clk; insertion 2.5 ns | **0.905 ns** (SRAM clocks lead by design), **0.208 ns**, **2.512 ns**, read with the naming fault | `signoff_tree` (5fc4954) |
+| delay cells | about 300 | **1,617** (clock stage 667, route stage 490, post-route 385 + 75) | `signoff_tree` (5fc4954) |
+| routing, antennas, LVS | clean | passed, 0 router violations | `signoff_tree` (5fc4954) |
+| DRC | clean | main decks: passed; extra decks last run on the first layout (no marker) | `signoff_tree` (5fc4954), `drc_first` (a041d91) |
+| static IR drop | 3% per rail | not judged in `signoff_tree` (netlist); 0.12% in `signoff_fence` (8a02fcb) | `signoff_fence` (8a02fcb) |
+| coverage | 90% lines and branches | passed | `signoff_tree` (5fc4954) |
+| mutants | 85% all, 70% control | passed; the two SRAM-pin survivors of the earlier draw are caught | `signoff_tree` (5fc4954) |
 
 ## Status
 
-The RTL is frozen at commit a63900f (`doc/plan.rst`, RTL freeze).
+The RTL was frozen at commit a63900f (`doc/plan.rst`, RTL freeze). One
+change has been made since, at 7b82c71: the plane ring keeps one copy of
+its write-data registers per plane, so that each copy sits in the channel
+its macro row faces; a single copy drove six macros in three rows, and its
+nets climbed over the middle row (1.29 ns of slew on SRAM data pins in
+`signoff_fence`). The `rtl` and `equiv` checks of that change wait for a
+run whose final netlist compiles.
 
 Closed:
 
 - Full-size RTL of every unit with the reference model, and a self-checking
-  bench of twelve runs that pass on the RTL and on the synthesized and
-  routed netlists.
+  bench of twelve runs that passes on the RTL. The bench now checks the
+  SRAM pin rules of `doc/plan.rst` on all fourteen macros through the
+  macro models in `tb/sram_models.sv`, which catches the two mutant
+  survivors of the earlier draw (`runs/mutants.rst`). Review rows D4 and
+  D5 of `doc/design_review.rst` name the runs that cover them.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to a routed GDS on the planned floorplan, with eight scan chains, the
   Metal5 macro grid and the ECO spares.
-- `make signoff` runs end to end from a clean checkout (`signoff_fence`,
-  8a02fcb, 2 h 13 min).
-- Setup at every corner and mode, the capacitance limits, LVS, DRC on the
-  main decks, IR drop, routing and antennas pass at sign-off.
-- The project's own checks on that run: scan shift through all eight
-  chains (`make scan-sim`), the four-state reset check (`make xcheck`), the
-  floorplan and scan targets on the placed database (`make
-  check-floorplan`), and the pass-through and clock parts of `make
-  targets`.
+- The clock stage builds the tree from strong root buffers beside the pins,
+  without the tree builder's insertion-delay padding (1.2 to 1.4 ns of
+  delay buffers at every root before), moves gated branches and the SRAM
+  clocks by arrival, and pads early subtrees (`runs/clock_tree.rst`). SRAM
+  clocks lead the registers by 0.45 ns at slow, since the SRAMs hold their
+  inputs 0.38 to 0.41 ns after `A_CLK` at fast. No later stage sizes or
+  buffers a clock net.
+- The post-route stage's report counted 81 hold misses at fast where
+  sign-off counted 4: it read the SDC before the SPEF, so the port budgets'
+  reference register was picked on unannotated arrivals (`runs/eco.rst`).
+  Both the stage and its report now read the SDC after the SPEF (81fa43c).
+- The project's own checks: scan shift through all eight chains (`make
+  scan-sim`), the four-state reset check (`make xcheck`), the floorplan and
+  scan targets (`make check-floorplan`), and `make targets`, which now
+  measures the clock targets on the routed block with the flow's
+  extraction.
 
 Open:
 
-- Hold on 487 endpoints at fast (30 at slow), most of them SRAM
-  write-data pins, clock-pin slew on 2 pins, the port skew of one port
-  register, and slew on 10 SRAM data pins (`signoff/pending`, causes in
-  `runs/signoff_fence.rst`). The
-  post-route stage met hold on the extraction it read, but its reroute of
-  clock nets whose drivers it had upsized moved the macro clocks later.
-- Since that run the post-route stage reads the SRAM pins' slew limit,
-  holds SRAM input pins to 0.2 ns of hold slack and runs two rounds by
-  default (9b23c9f). As a trial on the clean run's block in a working
-  build, its second round took sign-off's hold misses from 30/210/487
-  endpoints (slow/typical/fast) to 1/1/4, worst -0.075 ns, and the SRAM pin
-  slew to a pass (`runs/eco.rst`, sign-off `--only`). `make signoff` of
-  9b23c9f has not been run. The remaining hold misses and the clock-pin
-  slew are on the plane ring's gated write clock, which reaches its
-  registers 0.35 to 0.55 ns before the main tree and the macros: the clock
-  stage does not balance that branch yet. Most delay cells sit on SRAM
-  input pins (701 of 1,008 in the trial's second round).
-- Two mutant survivors of the current draw (an SRAM's read enable high in
-  write cycles; MACRO[1] enabled in every cycle) change no output that the
-  bench observes, and the monitor on the macros' pins that would catch
-  them is not written yet (`runs/mutants.rst`). The mutants bars pass.
-- Utilization of the routed block, 54.09%, is outside the own `targets`
-  window of 52% +/- 2 points; the outline was fixed at 52% at RTL freeze
-  and the placed block is at 52.59%.
+- Sign-off of a build whose nets are all named apart (81fa43c). The
+  timing figures of `signoff_tree` are provisional until then.
+- The clock targets: core_clk skew 0.905 ns against 0.3 ns, of which the
+  SRAM clocks' lead is about 0.45 ns by design (the target counts SRAM
+  clock pins with the registers, which the SRAMs' hold time does not
+  allow at this lead); insertion delay 2.512 ns against 2.5 ns; fabric
+  skew 0.208 ns against 0.2 ns. The tree builder's own tree spreads its
+  leaves over about 0.65 ns, and the balance needs 1,453 padding buffers to
+  pull it in; buffer chains balanced at slow are not balanced at fast.
+- Delay cells: 1,617 against about 300. The route stage adds 490 of them
+  with a 0.08 ns margin on placement estimates at endpoints that already
+  meet hold; the post-route stage, which reads the extraction, would serve
+  with less.
+- Utilization of the routed block, 54.58%, is outside the own window of
+  52% +/- 2 points. The 256 write-data register copies, the padding
+  buffers and the delay cells all add to it; the outline is fixed.
 - Sign-off runs the kit's main DRC decks only (`[decks] extra_rules =
-  false`, with its reason in `signoff/volume_assembler.toml`); a release run
-  leaves the extra decks out at this size too.
-- The hand-off views (`make handoff`) and the ring-down ECO.
+  false`, with its reason in `signoff/volume_assembler.toml`); the extra
+  decks have not been run on a layout of the planned tree.
+
+Ring-down revision:
+
+- Specified in `doc/plan.rst` and `doc/interface.rst` (the `RING_DOWN`
+  register, ID 0x56410101), modelled in `model/` with its own cases, and
+  written as `eco/ring_down.patch`, which `make eco-rtl` applies to a copy
+  of `rtl/`. Its bench (`tb/ring_down_tb.sv`, `eco/design.json`,
+  `signoff/volume_assembler_eco.toml`) passes on the patched copy: radius
+  0 gives the base output bit for bit, radii 1, 16 and 31 match the model,
+  a radius-only commit is taken at the next rotation, and the field reads
+  back.
+- The ECO stage on the routed database (`flow/eco_ring_down.tcl`, `make
+  eco-ring-down`) and its frozen-design check are written and were tried
+  on a routed block of an earlier commit (`runs/eco_ring_down.rst`). The
+  revision has not been signed off, and the hand-off views of neither
+  revision have been built.
 
 ## Building and testing
 
@@ -115,6 +144,8 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make gds` | every stage on to the routed database and GDS, with two post-route repair rounds (`ECO_ROUNDS=1` for one) |
 | `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF per corner, and SDC |
+| `make eco-rtl` | the ring-down revision's RTL: `rtl/` with `eco/ring_down.patch` applied, in `build/eco/rtl/` |
+| `make eco-ring-down` | the ring-down ECO on the base revision's routed database, into `build/flow_eco/` |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` is not committed. Make it a link to a cache folder before a long
