@@ -14,7 +14,8 @@ gds = "build/flow_eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop_*", "*ring_down*", "u_register_file.config_transfer??3[6-9]*", "u_register_file.config_transfer??40*"]
+except = ["spare_*_flop_*", "*ring_down*", "u_register_file.config_transfer[36]*", "u_register_file.config_transfer[37]*",
+    "u_register_file.config_transfer[38]*", "u_register_file.config_transfer[39]*", "u_register_file.config_transfer[40]*"]
 reason = "The revision's 27 new registers join existing clock leaves, and the spare flops that some of them reuse leave the tree under their spare names; no clock cell is added, moved or resized."
 
 [[inserted]]
