@@ -92,8 +92,8 @@ of the 501 nets whose wires the ECO destroyed.
 The swept gates are the old read-back logic of the ten ``ahb_hrdata`` bits.
 All 14 spare gates and 8 spare flops came from the register-file site; the
 sites at the bank selects lay beyond reach of the lane-select gates, which
-sit beside ``u_coordinate_generator``. The 18 clock leaves that took new
-sinks carry at most 8 loads afterwards; no clock cell was touched. Detailed
+sit beside ``u_coordinate_generator``. The 18 clock leaves whose sinks
+changed carry at most 8 loads afterwards; no clock cell was touched. Detailed
 route ended with 0 violations; two new nets broke the antenna rule and were
 mended in one round.
 
