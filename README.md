@@ -125,10 +125,17 @@ Ring-down revision:
   a radius-only commit is taken at the next rotation, and the field reads
   back.
 - The ECO stage on the routed database (`flow/eco_ring_down.tcl`, `make
-  eco-ring-down`) and its frozen-design check are written and were tried
-  on a routed block of an earlier commit (`runs/eco_ring_down.rst`). The
-  revision has not been signed off, and the hand-off views of neither
-  revision have been built.
+  eco-ring-down`) synthesizes the patched RTL, copies the changed cones into
+  the routed block on spares and new cells, stitches the new flops into
+  existing clock leaves and scan chains, and reroutes the changed nets
+  only; `make check-eco-frozen` holds it to the frozen macros, grid and
+  clock drivers and to 1% of moved cells, and fails on a block with one
+  macro moved. Tried on the routed block of 8a02fcb, whose plane ring
+  still had one write-data copy (`runs/eco_ring_down.rst`): 234 cells
+  added, none of the base moved, 501 nets rerouted, and sign-off's
+  `equiv`, `frozen` and `routing` passed. It has not been run on a block of
+  today's RTL, the revision has not been signed off, and the hand-off views
+  of neither revision have been built.
 
 ## Building and testing
 
