@@ -108,3 +108,20 @@ Software
 - The voxel stream carries the slice position on ``voxel_tuser[15:0]`` and
   marks each slice's first and last beat, so the volume writer needs no
   register reads to place slices.
+
+Ring-down revision
+------------------
+
+The ring-down revision has the same outline, pins, supply and clock tree
+as the base revision, since it is made from the base's routed database by
+the ECO stage. Software tells the revisions apart by ``ID``: 0x56410100 in
+the base, 0x56410101 in the ring-down revision. The ring-down revision adds
+the ``RING_DOWN`` register at 0x18 (``interface.rst``), whose radius is
+committed with ``ORIGIN`` and ``PITCH`` and applied at the next pair of
+frames. Radius 0, the reset value, gives the base revision's output. In
+the base revision 0x18 reads as zero and ignores writes, so software
+written for the ring-down revision runs on both.
+
+The pass-through keeps its two-cycle latency in both revisions, and no
+port timing changes. The timing views of each revision are written from its
+own routed database; neither set has been built yet.
