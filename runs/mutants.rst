@@ -100,9 +100,11 @@ the bench's own, ``tb/sram_models.sv``: the kit's functional model of each
 macro with the monitor beside it (8695cdc). The bench compiles its pin
 checks only where these models are used, which takes ``model =
 ["tb/sram_models.sv"]`` on both ``[[macro]]`` entries of
-``signoff/volume_assembler.toml``. That configuration does not name them
-yet, so its runs print that the pin checks are off, and its own draw still
-leaves both survivors open.
+``signoff/volume_assembler.toml``, which the configuration names since
+d923176. The whole sign-off run ``signoff_tree`` (5fc4954) drew with the
+pin checks on and caught 28 of 30 over all modules (survivors:
+``voxel_output.issue_ready`` never reset, ``ENTRY[0].last`` stuck at 0)
+and 15 of 20 in control logic (the five listed above); both bars pass.
 
 .. list-table::
    :header-rows: 1
