@@ -52,7 +52,7 @@ All runs are listed in `runs/runs.csv`.
 | DRC | clean | main decks: passed; extra decks last run on the first layout (no marker) | `signoff_tree` (5fc4954), `drc_first` (a041d91) |
 | static IR drop | 3% per rail | not judged in `signoff_tree` (netlist); 0.12% in `signoff_fence` (8a02fcb) | `signoff_fence` (8a02fcb) |
 | coverage | 90% lines and branches | passed | `signoff_tree` (5fc4954) |
-| mutants | 85% all, 70% control | passed; the two SRAM-pin survivors of the earlier draw are caught | `signoff_tree` (5fc4954) |
+| mutants | 85% all, 70% control | 28 of 30, 15 of 20; the two SRAM-pin survivors of the earlier draw are caught | `signoff_tree` (5fc4954) |
 
 ## Status
 
