@@ -19,15 +19,17 @@ foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 }
 
 read_db $::env(HANDOFF_DB)
-set ::clock_tree_built 1
-set ::handoff_view 1
-read_sdc constraints/func.sdc
 
 # PARASITICS
 # The corner's copy of the one extraction, scaled as sign-off scales it
-# (Makefile, extract_corners).
+# (Makefile, extract_corners). It is read ahead of the SDC, which picks the
+# port budgets' reference register on the annotated arrivals.
 read_spef $::env(HANDOFF_SPEF)
 file copy -force $::env(HANDOFF_SPEF) $out/volume_assembler_$corner.spef
+
+set ::clock_tree_built 1
+set ::handoff_view 1
+read_sdc constraints/func.sdc
 
 # TIMING MODEL
 write_timing_model -library_name volume_assembler_$corner $out/volume_assembler_$corner.lib
