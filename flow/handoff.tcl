@@ -31,6 +31,9 @@ set ::clock_tree_built 1
 set ::handoff_view 1
 read_sdc constraints/func.sdc
 
+# A port load set after the SPEF is timed wrongly until it is read again.
+read_spef $::env(HANDOFF_SPEF)
+
 # TIMING MODEL
 write_timing_model -library_name volume_assembler_$corner $out/volume_assembler_$corner.lib
 
