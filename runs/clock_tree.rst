@@ -199,3 +199,34 @@ builder's tree itself spreads its leaves over 0.65 ns (corners of channel A
 late, the middle early), and chains balanced at slow are not balanced at
 fast, where a chain of small buffers is relatively quicker than a trunk
 stage.
+
+Later changes, judged at the clock stage only
+---------------------------------------------
+
+Three changes followed the clean run of 5fc4954. Each was judged at the
+clock stage of a working build of the same RTL (placement estimates, slow),
+not through routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - clock stage result
+   * - 81fa43c
+     - nets named apart from cells; a clock gate moved more than 150 um is
+       fed by a buf_8 beside the tree net's driver; a chain ahead of a
+       register group starts beside their driver and ends in a buf_8
+     - worst slew at a clock gate's pin 0.122 ns; registers' clock-pin
+       slew 0.198 ns at most; 600 hold cells at the stage (685 before)
+   * - 5c851e2
+     - SRAM clocks placed 0.45 ns ahead of their own capture registers
+       after padding, chains ahead of an SRAM clock take its lead, and
+       chains left without a load are removed
+     - bank-select setup path +0.540 ns (+0.198 ns before)
+
+In the routed block of 5fc4954 the SRAM clocks did not lead their capture
+registers: the second padding round treated the chain ahead of an SRAM
+clock buffer as an ordinary buffer and padded it to the common target
+(MACRO[1] ``A_CLK`` 2.378 ns against 2.140 ns at its capture register,
+setup -0.119 ns before the post-route stage in the run of 81fa43c).
