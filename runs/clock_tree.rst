@@ -225,8 +225,10 @@ not through routing:
        chains left without a load are removed
      - bank-select setup path +0.540 ns (+0.198 ns before)
 
-In the routed block of 5fc4954 the SRAM clocks did not lead their capture
-registers: the second padding round treated the chain ahead of an SRAM
-clock buffer as an ordinary buffer and padded it to the common target
-(MACRO[1] ``A_CLK`` 2.378 ns against 2.140 ns at its capture register,
-setup -0.119 ns before the post-route stage in the run of 81fa43c).
+In the routed blocks of 5fc4954 and 81fa43c the SRAM clocks did not lead
+their capture registers: the second padding round treated the chain ahead
+of an SRAM clock buffer as an ordinary buffer and padded it to the common
+target. In the clean run of 81fa43c, on its extraction before the
+post-route stage, MACRO[1] ``A_CLK`` arrives at 2.378 ns against 2.140 ns
+at its capture register ``bank_data[9]``, and that path reads -0.119 ns of
+setup at slow.
