@@ -95,7 +95,11 @@ Closed:
 Open:
 
 - Sign-off of a build whose nets are all named apart (81fa43c). The
-  timing figures of `signoff_tree` are provisional until then.
+  timing figures of `signoff_tree` are provisional until then. Commit
+  5c851e2 then places each SRAM clock against its own capture registers
+  (the bank-select setup path reads +0.540 ns at the clock stage against
+  +0.198 ns); it was judged at the clock stage only, and no clean run has
+  it (`runs/clock_tree.rst`).
 - The clock targets: core_clk skew 0.905 ns against 0.3 ns, of which the
   SRAM clocks' lead is about 0.45 ns by design (the target counts SRAM
   clock pins with the registers, which the SRAMs' hold time does not
