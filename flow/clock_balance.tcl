@@ -225,7 +225,6 @@ proc balance_gate_roots {} {
 # gate's clock pin sees its slew.
 proc balance_branch_roots {clock target lead_of} {
     set block [ord::get_db_block]
-    set left {}
     set tree [balance_tree $clock]
     set candidates {}
     foreach entry $tree {
@@ -301,31 +300,19 @@ proc balance_branch_roots {clock target lead_of} {
                 $feeder setPlacementStatus PLACED
                 set best $feeder_net
             }
+            set old_driver [balance_driver $net]
             $pin disconnect
             $pin connect $best
             incr moved
 
-            lappend left $net
-        }
-    }
-
-    # Feeders and padding chains left with no load go
-    set destroyed {}
-    foreach orphan [lsort -unique $left] {
-        if {$orphan in $destroyed} {
-            continue
-        }
-        set driver [balance_driver $orphan]
-        while {$driver ne "NULL" && [llength [$orphan getITerms]] == 1
-                && [regexp {^clock_(feed|pad)_} [[$driver getInst] getName]]} {
-            set buffer [$driver getInst]
-            set upstream [[$buffer findITerm A] getNet]
-            [$buffer findITerm A] disconnect
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $orphan
-            lappend destroyed $orphan
-            set orphan $upstream
-            set driver [balance_driver $orphan]
+            # A feeder left with no load goes
+            if {$old_driver ne "NULL" && [string match clock_feed_* [[$old_driver getInst] getName]]
+                    && [llength [$net getITerms]] == 1} {
+                set feeder [$old_driver getInst]
+                [$feeder findITerm A] disconnect
+                odb::dbInst_destroy $feeder
+                odb::dbNet_destroy $net
+            }
         }
     }
     return $moved
@@ -366,13 +353,7 @@ proc balance_pad {clock target step tolerance lead_of} {
                 continue
             }
             lassign [balance_stats $sinks] earliest mean latest
-
-            # A buffer whose only sink is an SRAM clock takes that clock's lead
-            set root $inst
-            if {[llength $sinks] == 1 && [[[lindex $sinks 0] getMTerm] getName] eq "A_CLK"} {
-                set root [[balance_driver [[lindex $sinks 0] getNet]] getInst]
-            }
-            set lead [apply $lead_of $root]
+            set lead [apply $lead_of $inst]
             if {$lead eq ""} {
                 set lead 0.0
             }

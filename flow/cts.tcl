@@ -171,7 +171,6 @@ proc ungated_leaf {net root} {
 }
 
 set index 0
-set ::macro_capture [dict create]
 foreach entry $macro_clocks {
     lassign $entry macro root
     set counts {}
@@ -231,11 +230,6 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     [$macro findITerm A_CLK] connect $net
-    set capture_clocks {}
-    foreach flop [capture_registers $macro] {
-        lappend capture_clocks [$flop findITerm CLK]
-    }
-    dict set ::macro_capture clock_macro_buffer_$index $capture_clocks
     set clock_box [[$macro findITerm A_CLK] getBBox]
     set macro_box [$macro getBBox]
     set pin_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
@@ -276,25 +270,11 @@ set branch_leads {{inst} {
     }
     return ""
 }}
-# Once the tree is padded, each SRAM clock is placed 0.45 ns ahead of its
-# own capture registers rather than of the target, since those registers
-# can come out early or late by up to the padding's tolerance.
-set ::macro_leads {{inst} {
-    if {![string match clock_macro_buffer_* [$inst getName]]} {
-        return ""
-    }
-    set capture [dict get $::macro_capture [$inst getName]]
-    if {![llength $capture]} {
+set macro_leads {{inst} {
+    if {[string match clock_macro_buffer_* [$inst getName]]} {
         return 0.45
     }
-    lassign [balance_stats $capture] earliest mean latest
-    return [expr {$::balance_target_now - $mean + 0.45}]
-}}
-set final_leads {{inst} {
-    if {[balance_is_gate $inst]} {
-        return 0.0
-    }
-    return [apply $::macro_leads $inst]
+    return ""
 }}
 foreach clock {core_clk fabric_clk} {
     puts "Clock balance $clock: [balance_split_fanout $clock 8] nets over 8 loads split"
@@ -328,10 +308,9 @@ foreach clock {core_clk fabric_clk} {
 
     # Padding moves the nets that the SRAM clocks hang on, so they are
     # placed again on the padded tree.
-    set ::balance_target_now $balance_target($clock)
-    puts "Clock balance $clock: [balance_branch_roots $clock $balance_target($clock) $::macro_leads] SRAM clocks moved"
+    puts "Clock balance $clock: [balance_branch_roots $clock $balance_target($clock) $macro_leads] SRAM clocks moved"
     balance_update
-    puts "Clock balance $clock: [balance_pad $clock $balance_target($clock) 0.11 0.2 $final_leads] buffers added"
+    puts "Clock balance $clock: [balance_pad $clock $balance_target($clock) 0.11 0.2 $branch_leads] buffers added"
     balance_update
     balance_report $clock "padded"
     balance_outliers $clock $balance_target($clock) 0.15
