@@ -19,3 +19,4 @@ eco1_fence,8a02fcb,post-route repair (extracted),0.442,,,-0.407,,0,,,clean run; 
 signoff_fence,8a02fcb,sign-off,0.442,,,-0.407,0,0,829565,54.09,make signoff from a clean clone; FAIL: hold -0.407 slow / -0.313 fast (487 endpoints); clock slew 176 ps on 2 pins; port skew 0.523 ns; SRAM pin slew 1.29 ns on 10 pins; lvs and drc pass; see runs/signoff_fence.rst
 eco2_trial,9b23c9f,post-route repair round 2 (trial; sign-off --only),0.401,,,-0.075,,,,,second round on the routed block of the clean run of 8a02fcb in a working build; hold misses 1/1/4 endpoints (slow/typ/fast) against 30/210/487; SRAM pin slew passes; clocks as before; see runs/eco.rst
 signoff_tree,5fc4954,sign-off,0.346,,,0.037,0,0,866190,54.58,make signoff from a clean clone; FAIL: clock buffers and their nets share names so the final netlist does not compile (rtl/equiv/structure/crossings/power/ir/gatesim) and 1015 clock nets read partly unannotated; slack/clocks/electrical items pass (provisional); stale pending rows and record fail; 1617 delay cells and 1453 clock padding buffers; see runs/signoff_tree.rst
+signoff_names,81fa43c,sign-off,0.248,,,0.014,0,0,869999,54.63,make signoff from a clean clone; every design check passes (parasitics equiv rtl gatesim power ir lvs drc slack clocks electrical); FAIL only on five stale pending rows and record; own targets fail (utilization 54.63% and clock skew 1.167 ns insertion 2.981 ns fabric skew 0.265 ns); 1850 delay cells; see runs/signoff_names.rst
