@@ -223,7 +223,9 @@ not through routing:
      - SRAM clocks placed 0.45 ns ahead of their own capture registers
        after padding, chains ahead of an SRAM clock take its lead, and
        chains left without a load are removed
-     - bank-select setup path +0.540 ns (+0.198 ns before)
+     - bank-select setup path +0.540 ns (+0.198 ns before); taken back
+       out by 775788f, so that the closing commit keeps the flow of its
+       clean run
 
 In the routed blocks of 5fc4954 and 81fa43c the SRAM clocks did not lead
 their capture registers: the second padding round treated the chain ahead

@@ -23,6 +23,12 @@ Commit b4e1d5a empties the pending list and keeps this run's flow
 builds from), and a ``--record`` run on this build wrote
 ``runs/signoff.csv`` (verdict below).
 
+The ``--record`` run (``signoff run signoff/volume_assembler.toml --record``,
+configuration of b4e1d5a, on the build of this run)::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS volume_assembler: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 .. list-table::
    :header-rows: 1
 
@@ -65,7 +71,7 @@ endpoint each, made 113 heavy-net fixes and 96 delay cells (415 nets
 rerouted); after it the stage read +0.248 ns setup and +0.069/+0.014 ns
 hold. The bank-select path's -0.119 ns before the stage comes from the
 SRAM clocks, which do not lead their capture registers in this flow
-(``runs/clock_tree.rst``, 5c851e2).
+(``runs/clock_tree.rst``); 5c851e2 changes that and was judged at the clock stage only, and 775788f takes it back out of the closing commit.
 
 Own checks
 ----------
