@@ -50,7 +50,10 @@ Clocks and resets
 
 - ``core_clk`` (100 MHz) and ``fabric_clk`` (66 MHz) are asynchronous. Both
   trees start at their south pins, and the Liberty views carry the insertion
-  delay.
+  delay. In the base revision's views (``handoff/base/``) ``core_clk``
+  reaches its sinks 1.753 to 2.920 ns after its pin at slow and 0.852 to
+  1.321 ns at fast, ``fabric_clk`` 1.261 to 1.526 ns and 0.561 to
+  0.661 ns.
 - ``core_rst_n`` may be asserted and released at any time. It is released
   inside the block through a two-stage synchronizer.
 - ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as
@@ -124,4 +127,4 @@ written for the ring-down revision runs on both.
 
 The pass-through keeps its two-cycle latency in both revisions, and no
 port timing changes. The timing views of each revision are written from its
-own routed database; neither set has been built yet.
+own routed database; those of the ring-down revision have not been built.

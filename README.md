@@ -132,8 +132,9 @@ Ring-down revision:
   still had one write-data copy (`runs/eco_ring_down.rst`): 234 cells
   added, none of the base moved, 501 nets rerouted, and sign-off's
   `equiv`, `frozen` and `routing` passed. It has not been run on a block of
-  today's RTL, the revision has not been signed off, and the hand-off views
-  of neither revision have been built.
+  today's RTL, the revision has not been signed off, and its hand-off views
+  have not been built. The base revision's views are in `handoff/base/`
+  (`runs/handoff.rst`).
 
 ## Building and testing
 
