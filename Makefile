@@ -18,7 +18,7 @@ LOGS := $(FLOW_DIR)/logs
 ECO_ROUNDS ?= 2
 ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),$(FLOW_DIR)/5_4_eco.odb,$(FLOW_DIR)/5_3_eco.odb)
 
-.PHONY: flow synth floorplan scan pdn place cts route eco finish gds signoff check-floorplan check-floorplan-selftest \
+.PHONY: flow synth floorplan scan pdn place cts route eco finish gds signoff signoff-judge check-floorplan check-floorplan-selftest \
 	ci ci-flow clean-flow
 
 # STAGES
@@ -110,16 +110,31 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 # SIGN-OFF
-# Every stage is rebuilt from the sources, then judged. The project's own
-# checks run even after a failed judgement, and a missing one fails.
+# Both revisions are rebuilt from the sources, the base to GDS and the
+# ring-down revision as an ECO on it, then judged. The project's own checks
+# run even after a failed judgement, and a missing one fails.
+# SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CHECKS := check-floorplan scan-sim xcheck targets
+ECO_CHECKS := check-eco-frozen eco-scan-sim eco-xcheck eco-targets
+SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW_DIR)
+	rm -rf $(FLOW_DIR) $(ECO_DIR) build/eco
 	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory eco-ring-down-gds
+	$(MAKE) --no-print-directory signoff-judge
+
+signoff-judge:
 	status=0; \
-	signoff run signoff/volume_assembler.toml --out build/signoff/volume_assembler || status=1; \
-	for target in $(SIGNOFF_CHECKS); do \
+	signoff run signoff/volume_assembler.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/volume_assembler \
+		> build/signoff_base.log 2>&1 & base=$$!; \
+	signoff run signoff/volume_assembler_eco.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/volume_assembler_eco \
+		> build/signoff_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/signoff_base.log build/signoff_eco.log; \
+	for target in $(SIGNOFF_CHECKS) $(ECO_CHECKS); do \
 		if $(MAKE) --no-print-directory -n $$target > /dev/null 2>&1; then \
 			$(MAKE) --no-print-directory $$target || status=1; \
 		else \
@@ -343,6 +358,36 @@ check-eco-frozen:
 	mkdir -p $(ECO_LOGS)
 	ECO_FROZEN_BASE=$(abspath $(ECO_BASE_DB)) ECO_FROZEN_DB=$(ECO_DIR)/6_final.odb \
 		$(ECO_OPENROAD) scripts/check_eco_frozen.tcl 2>&1 | tee $(ECO_LOGS)/check_eco_frozen.log
+
+# Hand-off views of the ring-down revision, on its own extraction
+ECO_HANDOFF_DIR := $(CURDIR)/build/handoff_eco
+
+.PHONY: eco-handoff
+eco-handoff: $(ECO_DIR)/6_final.slow.spef $(ECO_DIR)/6_final.gds
+	mkdir -p $(ECO_HANDOFF_DIR)
+	cp $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.typ.spef
+	for corner in slow typ fast; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_DB=$(ECO_DIR)/6_final.odb \
+		HANDOFF_SPEF=$(ECO_DIR)/6_final.$$corner.spef \
+			$(ECO_OPENROAD) flow/handoff.tcl > $(ECO_LOGS)/handoff_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(ECO_DIR)/6_final.gds $(ECO_HANDOFF_DIR)/volume_assembler.gds
+	cp constraints/func.sdc $(ECO_HANDOFF_DIR)/volume_assembler_func.sdc
+	cp constraints/shift.sdc $(ECO_HANDOFF_DIR)/volume_assembler_shift.sdc
+	ls -l $(ECO_HANDOFF_DIR)
+
+# The project's own checks on the ring-down revision
+.PHONY: eco-scan-sim eco-xcheck eco-targets
+
+eco-scan-sim:
+	scripts/scan_sim.sh $(ECO_DIR)/6_final.odb $(CHECKS_DIR)/eco_scan_sim
+
+eco-xcheck:
+	scripts/xcheck.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_xcheck
+
+eco-targets: $(ECO_DIR)/6_final.slow.spef
+	TARGETS_SPEF_SLOW=$(ECO_DIR)/6_final.slow.spef TARGETS_SPEF_TYP=$(ECO_DIR)/6_final.spef \
+		scripts/targets.sh $(ECO_DIR)/6_final.odb $(CHECKS_DIR)/eco_targets
 
 # The base against itself must pass, and against a copy with one plane macro
 # moved by 10 um must fail on that macro.
