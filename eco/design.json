@@ -57,11 +57,13 @@
     "plusargs": [
       "+test=base_output",
       "+test=radius +radius=1",
-      "+test=radius +radius=16",
+      "+test=radius +radius=16 +stalls",
       "+test=radius +radius=31",
       "+test=change",
       "+test=registers",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=malformed",
+      "+test=flat"
     ]
   },
   "spec": "doc/plan.rst",

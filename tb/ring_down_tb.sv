@@ -13,6 +13,11 @@ module ring_down_tb;
   localparam int PAIR_ORIGIN = 30;
   localparam int PAIR_PITCH = 100;
   localparam int PAIR_SLICE_Z = 1030;
+  localparam logic [31:0] PAIR_FRAMES = 32'h0000_0002;
+  localparam logic [31:0] PAIR_DRIFT = 32'h0001_05fb;
+  localparam logic [31:0] PAIR_SLICES = 32'h0406_0001;
+  localparam int PEAK_LAG = 5;
+  localparam int OFFSET_B = 251;
   localparam int RING_POSITIONS [4] = '{1000, 1010, 1100, 1200};
   localparam int RING_FIRST_Z = 1030;
   localparam int RING_SECOND_Z = 1130;
@@ -37,8 +42,13 @@ module ring_down_tb;
   localparam logic [11:0] ADDR_PITCH = 12'h008;
   localparam logic [11:0] ADDR_COMMIT = 12'h00c;
   localparam logic [11:0] ADDR_COMMITTED = 12'h010;
+  localparam logic [11:0] ADDR_RESTART = 12'h014;
   localparam logic [11:0] ADDR_RING_DOWN = 12'h018;
   localparam logic [11:0] ADDR_UNMAPPED = 12'h01c;
+  localparam logic [11:0] ADDR_FRAMES = 12'h020;
+  localparam logic [11:0] ADDR_DRIFT = 12'h024;
+  localparam logic [11:0] ADDR_SLICES = 12'h028;
+  localparam logic [11:0] ADDR_FLAGS = 12'h02c;
   localparam logic [31:0] ID_VALUE = 32'h5641_0101;
 
   localparam logic [1:0] TRANS_IDLE = 2'b00;
@@ -51,7 +61,9 @@ module ring_down_tb;
 
   localparam real FABRIC_PERIOD_NS = 15.15;
   localparam real DRIVE_SKEW_NS = 1.0;
-  localparam int SLICE_TIMEOUT = 300000;
+  localparam int FIRST_BEAT_BOUND = (8448 + LANES - 1) / LANES + 400;
+  localparam int STATUS_SETTLE = 64;            // fabric cycles for status to cross
+  localparam int SLICE_TIMEOUT = 360000;
 
   // CLOCKS AND RESETS
 
@@ -161,11 +173,21 @@ module ring_down_tb;
   typedef enum int {
     CHECK_CASE_FILE,
     CHECK_PASS_THROUGH,
+    CHECK_STREAM_HOLD,
+    CHECK_RESET_QUIET,
+    CHECK_BUS_RESPONSE,
+    CHECK_BUS_IDLE_DATA,
     CHECK_SLICE_FRAMING,
     CHECK_SLICE_CONTENT,
     CHECK_SLICE_POSITION,
     CHECK_SLICE_COUNT,
+    CHECK_SLICE_LATENCY,
     CHECK_REGISTER,
+    CHECK_DRIFT,
+    CHECK_FRAMES,
+    CHECK_SLICES,
+    CHECK_SRAM_ACCESS,
+    CHECK_SRAM_PLANES,
     CHECK_KINDS
   } check_kind_t;
 
@@ -259,6 +281,160 @@ module ring_down_tb;
     pass_in_data <= data;
   end
 
+  // RESET BEHAVIOUR
+
+  // The first edge of the power-on reset is not judged, because a flop whose reset saw no edge acts on it.
+  int core_reset_edges = 0;
+  int core_release_edges = 100;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      core_release_edges = 0;
+    end
+    else if (core_release_edges < 100)
+      core_release_edges++;
+
+    if (core_reset_edges >= 2 && core_release_edges <= 2) begin
+      if (!check(CHECK_RESET_QUIET, line_in_ready === 1'b0 && voxel_tvalid === 1'b0))
+        note($sformatf("line_in_ready %b voxel_tvalid %b during core reset (release edge %0d)",
+                       line_in_ready, voxel_tvalid, core_release_edges));
+    end
+  end
+
+  // SRAM PINS
+
+  // The pins sampled by the macro models of tb/sram_models.sv are judged from
+  // the same edge as the reset check, in reset too.
+`ifdef SRAM_PIN_MONITOR
+  localparam int BANKS = 4;
+  localparam int PLANES = sram_pins_pkg::PLANE_MACROS / BANKS;
+  localparam logic [9:0] LAST_WORD = 10'h3ff;
+
+  bit [PLANES-1:0] plane_filling = '0;
+
+  always @(posedge core_clk) begin
+    string faults;
+    int planes_read;
+    int planes_written;
+
+    if (core_reset_edges >= 2) begin
+      // Each access a read or a write
+      faults = "";
+      for (int m = 0; m < sram_pins_pkg::MACROS; m++) begin
+        if (!sram_pins_pkg::bound[m])
+          faults = {faults, $sformatf(" macro %0d has no monitor", m)};
+        else if ((sram_pins_pkg::write[m] && sram_pins_pkg::read[m]) !== 1'b0 ||
+                 sram_pins_pkg::enable[m] !== (sram_pins_pkg::write[m] || sram_pins_pkg::read[m]))
+          faults = {faults, $sformatf(" macro %0d MEN %b WEN %b REN %b", m, sram_pins_pkg::enable[m],
+                                      sram_pins_pkg::write[m], sram_pins_pkg::read[m])};
+      end
+      if (sram_pins_pkg::stray_binds > 0)
+        faults = {faults, $sformatf(" %0d monitors bound to no macro", sram_pins_pkg::stray_binds)};
+      if (!check(CHECK_SRAM_ACCESS, faults == ""))
+        note($sformatf("SRAM access:%s", faults));
+
+      // Plane rules
+      faults = "";
+      planes_read = 0;
+      planes_written = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        logic [BANKS-1:0] reads;
+        logic [BANKS-1:0] writes;
+        logic [9:0] write_address;
+        for (int b = 0; b < BANKS; b++) begin
+          reads[b] = sram_pins_pkg::read[BANKS * p + b];
+          writes[b] = sram_pins_pkg::write[BANKS * p + b];
+        end
+        write_address = sram_pins_pkg::address[BANKS * p + (writes[0] ? 0 : 2)];
+
+        if (reads != '0)
+          planes_read++;
+        if (writes != '0)
+          planes_written++;
+        if (!(reads inside {4'b0000, 4'b1111}))
+          faults = {faults, $sformatf(" plane %0d reads banks %b", p, reads)};
+        if (!(writes inside {4'b0000, 4'b0011, 4'b1100}) ||
+            (writes != '0 && sram_pins_pkg::address[BANKS * p + (writes[0] ? 1 : 3)] !== write_address))
+          faults = {faults, $sformatf(" plane %0d writes banks %b", p, writes)};
+        if (reads != '0 && (plane_filling[p] || writes != '0))
+          faults = {faults, $sformatf(" plane %0d read while it fills", p)};
+
+        // A frame fills its plane from line 0 (banks 0 and 1, word 0) to line 255 (banks 2 and 3, word 1023).
+        if (!core_rst_n)
+          plane_filling[p] = 1'b0;
+        else if (writes == 4'b0011 && write_address == '0)
+          plane_filling[p] = 1'b1;
+        else if (writes == 4'b1100 && write_address == LAST_WORD)
+          plane_filling[p] = 1'b0;
+      end
+      if (!(planes_read inside {0, 2}) || planes_written > 1)
+        faults = {faults, $sformatf(" %0d planes read, %0d written", planes_read, planes_written)};
+      if (!check(CHECK_SRAM_PLANES, faults == ""))
+        note($sformatf("SRAM planes:%s", faults));
+    end
+  end
+`endif
+
+  // BUS CHECKS
+
+  // Slave response, also in reset
+  int fabric_reset_edges = 0;
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n && fabric_reset_edges < 2)
+      fabric_reset_edges++;
+    if (fabric_reset_edges >= 2) begin
+      if (!check(CHECK_BUS_RESPONSE, ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0))
+        note($sformatf("hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  // Read data outside a read's data phase
+  logic read_data_phase = 1'b0;
+
+  always @(posedge fabric_clk) begin
+    if (fabric_reset_edges >= 2 && !read_data_phase) begin
+      if (!check(CHECK_BUS_IDLE_DATA, ahb_hrdata === 32'h0))
+        note($sformatf("hrdata %h outside the data phase of a read", ahb_hrdata));
+    end
+
+    if (!fabric_rst_n)
+      read_data_phase = 1'b0;
+    else if (ahb_hready)
+      read_data_phase = ahb_hsel && ahb_htrans[1] && !ahb_hwrite;
+  end
+
+  // VOXEL OUTPUT
+
+  int voxel_ready_percent = 100;
+
+  always @(posedge core_clk)
+    voxel_tready <= ($urandom_range(99) < voxel_ready_percent);
+
+  // Stalled beats hold
+  logic        stall_pending = 1'b0;
+  logic [31:0] stall_data;
+  logic        stall_last;
+  logic [16:0] stall_user;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      stall_pending = 1'b0;
+    else begin
+      if (stall_pending) begin
+        if (!check(CHECK_STREAM_HOLD, voxel_tvalid === 1'b1 && voxel_tdata === stall_data &&
+                                      voxel_tlast === stall_last && voxel_tuser === stall_user))
+          note($sformatf("stalled beat changed: valid %b data %h last %b user %h, held %h %b %h",
+                         voxel_tvalid, voxel_tdata, voxel_tlast, voxel_tuser, stall_data, stall_last, stall_user));
+      end
+      stall_pending = voxel_tvalid && !voxel_tready;
+      stall_data = voxel_tdata;
+      stall_last = voxel_tlast;
+      stall_user = voxel_tuser;
+    end
+  end
+
   // SLICE MONITOR
 
   // Every slice is compared whole. Slice n of a run is held against
@@ -273,6 +449,7 @@ module ring_down_tb;
   int slices_started = 0;
   int slices_finished = 0;
   int content_checked = 0;
+  int voxel_beats = 0;
   int slice_first_cycle [$];
   int slice_last_cycle [$];
 
@@ -280,6 +457,7 @@ module ring_down_tb;
     if (!core_rst_n)
       slice_open = 1'b0;
     else if (voxel_tvalid && voxel_tready) begin
+      voxel_beats++;
       if (voxel_tuser[16]) begin
         if (!check(CHECK_SLICE_FRAMING, !slice_open))
           note($sformatf("slice %0d starts at beat %0d of slice %0d", voxel_tuser[15:0], slice_beat, slice_position));
@@ -395,6 +573,30 @@ module ring_down_tb;
 
   // LINE INPUT
 
+  typedef enum int {FRAME_A, FRAME_B, FRAME_B_BACK, FRAME_ZERO, FRAME_FLAT, FRAME_FLAT_ODD, FRAME_RIPPLE,
+                    FRAME_SPIKE, FRAME_SPIKE_PAIR, FRAME_NOISE} frame_kind_t;
+
+  localparam int SPIKE_LINE = 100;                // bright line of the spike frames
+
+  int line_valid_percent = 100;
+  int line_last_beat_cycle = 0;
+
+  function automatic logic [31:0] frame_word(input frame_kind_t kind, input int beat);
+    case (kind)
+      FRAME_A: return frame_a[beat];
+      FRAME_B: return frame_b[beat];
+      FRAME_B_BACK: return frame_b[(beat + (LINES - PEAK_LAG) * BEATS_PER_LINE) % BEATS_PER_FRAME];
+      FRAME_ZERO: return 32'h0;
+      FRAME_FLAT: return 32'h5a5a_5a5a;
+      FRAME_FLAT_ODD: return (beat % BEATS_PER_LINE == 0) ? 32'h5a5a_5a5b : 32'h5a5a_5a5a;
+      FRAME_RIPPLE: return (beat % (2 * BEATS_PER_LINE) == BEATS_PER_LINE) ? 32'h5a5a_5a5b : 32'h5a5a_5a5a;
+      FRAME_SPIKE: return (beat / BEATS_PER_LINE == SPIKE_LINE) ? 32'h8080_8080 : 32'h5a5a_5a5a;
+      FRAME_SPIKE_PAIR: return (beat / BEATS_PER_LINE == SPIKE_LINE - 1 || beat / BEATS_PER_LINE == SPIKE_LINE + 1) ?
+                               32'h8080_8080 : 32'h5a5a_5a5a;
+      default: return $urandom;
+    endcase
+  endfunction
+
   real core_drive_time = -1.0;
 
   task automatic core_step();
@@ -408,9 +610,17 @@ module ring_down_tb;
       core_step();
   endtask
 
-  // Inputs change a little after a core edge and never on one
+  // Inputs change a little after a core edge and never on one. Gaps carry random control.
   task automatic send_beat(input logic [31:0] data, input logic start, input logic [7:0] line, input logic [15:0] position);
     core_align();
+    while (line_valid_percent < 100 && $urandom_range(99) >= line_valid_percent) begin
+      line_in_valid = 1'b0;
+      line_in_data = $urandom;
+      line_in_frame_start = 1'($urandom_range(1));
+      line_in_line = 8'($urandom);
+      line_in_position = 16'($urandom);
+      core_step();
+    end
     line_in_valid = 1'b1;
     line_in_data = data;
     line_in_frame_start = start;
@@ -419,14 +629,25 @@ module ring_down_tb;
     @(posedge core_clk);
     while (line_in_ready !== 1'b1)
       @(posedge core_clk);
+    line_last_beat_cycle = core_cycle;
     #DRIVE_SKEW_NS;
     core_drive_time = $realtime;
   endtask
 
-  task automatic send_frame(input bit second, input int position);
-    for (int beat = 0; beat < BEATS_PER_FRAME; beat++)
-      send_beat(second ? frame_b[beat] : frame_a[beat], beat == 0, 8'(beat / BEATS_PER_LINE),
-                beat == 0 ? 16'(position) : 16'($urandom));
+  task automatic send_frame(input frame_kind_t kind, input int position, input int beats = BEATS_PER_FRAME,
+                            input int bad_line_beat = -1);
+    for (int beat = 0; beat < beats; beat++) begin
+      logic [7:0] line = 8'(beat / BEATS_PER_LINE);
+      if (beat == bad_line_beat)
+        line = line + 8'd1;
+      send_beat(frame_word(kind, beat), beat == 0, line, beat == 0 ? 16'(position) : 16'($urandom));
+    end
+    line_in_valid = 1'b0;
+  endtask
+
+  task automatic send_stray(input int beats);
+    for (int beat = 0; beat < beats; beat++)
+      send_beat($urandom, 1'b0, 8'($urandom), 16'($urandom));
     line_in_valid = 1'b0;
   endtask
 
@@ -529,11 +750,24 @@ module ring_down_tb;
     ahb_result.delete(tag);
   endtask
 
-  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected);
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input check_kind_t kind = CHECK_REGISTER, input logic [31:0] mask = '1);
     logic [31:0] value;
     ahb_read(address, value);
-    if (!check(CHECK_REGISTER, value === expected))
-      note($sformatf("register 0x%03h reads %h, expected %h", address, value, expected));
+    if (!check(kind, (value & mask) === (expected & mask)))
+      note($sformatf("register 0x%03h reads %h, expected %h (mask %h)", address, value, expected, mask));
+  endtask
+
+  task automatic expect_status(input logic [11:0] address, input logic [31:0] expected, input check_kind_t kind,
+                               input logic [31:0] mask = '1);
+    repeat (STATUS_SETTLE) @(posedge fabric_clk);
+    expect_register(address, expected, kind, mask);
+  endtask
+
+  // Drift after an estimate
+  task automatic expect_drift(input logic [31:0] expected);
+    repeat (FIRST_BEAT_BOUND) @(posedge core_clk);
+    expect_status(ADDR_DRIFT, expected, CHECK_DRIFT);
   endtask
 
   task automatic commit_settings(input int origin, input int pitch, input int radius = -1);
@@ -589,7 +823,11 @@ module ring_down_tb;
     plan(CHECK_SLICE_CONTENT);
     plan(CHECK_SLICE_POSITION);
     plan(CHECK_SLICE_COUNT);
+    plan(CHECK_SLICE_LATENCY);
     plan(CHECK_REGISTER);
+    plan(CHECK_DRIFT);
+    plan(CHECK_FRAMES);
+    plan(CHECK_SLICES);
 
     start_up();
     expect_register(ADDR_ID, ID_VALUE);
@@ -597,33 +835,62 @@ module ring_down_tb;
     load_expected(0, "tests/cases/slice_ab.hex");
     commit_settings(PAIR_ORIGIN, PAIR_PITCH);
     expected_positions = '{PAIR_SLICE_Z};
-    send_frame(1'b0, POSITION_A);
-    send_frame(1'b1, POSITION_B);
+    send_frame(FRAME_A, POSITION_A);
+    send_frame(FRAME_B, POSITION_B);
     wait_slices(1);
+    $display("first beat %0d cycles after frame B", slice_first_cycle[0] - line_last_beat_cycle);
+    if (!check(CHECK_SLICE_LATENCY, slice_first_cycle[0] - line_last_beat_cycle <= FIRST_BEAT_BOUND))
+      note($sformatf("first beat %0d cycles after the last beat of frame B, bound %0d",
+                     slice_first_cycle[0] - line_last_beat_cycle, FIRST_BEAT_BOUND));
     $display("FIGURE slice_cycles %0d", slice_last_cycle[0] - slice_first_cycle[0]);
+
+    expect_status(ADDR_DRIFT, PAIR_DRIFT, CHECK_DRIFT);
+    expect_register(ADDR_FRAMES, PAIR_FRAMES, CHECK_FRAMES);
+    expect_register(ADDR_SLICES, PAIR_SLICES, CHECK_SLICES);
+    expect_register(ADDR_FLAGS, 32'h8);
     close_slices(1);
   endtask
 
   task automatic test_radius();
     int radius = 16;
+    bit stalls = $test$plusargs("stalls");
     watchdog_cycles = 320000;
     plan(CHECK_SLICE_CONTENT);
     plan(CHECK_SLICE_POSITION);
     plan(CHECK_SLICE_COUNT);
     plan(CHECK_REGISTER);
+    plan(CHECK_FRAMES);
 
     void'($value$plusargs("radius=%d", radius));
-    $display("radius %0d", radius);
+    $display("radius %0d%s", radius, stalls ? ", output stalls" : "");
+    if (stalls)
+      watchdog_cycles = 400000;
     start_up();
+
+    // Bursts of low ready fill the output FIFO and hold the raster on its credits.
+    if (stalls) begin
+      plan(CHECK_STREAM_HOLD);
+      line_valid_percent = 70;
+      fork
+        forever begin
+          voxel_ready_percent = 10;
+          repeat (150) @(posedge core_clk);
+          voxel_ready_percent = 70;
+          repeat (450) @(posedge core_clk);
+        end
+      join_none
+    end
+
     load_expected(0, "tests/cases/slice_ab.hex", ring_down_file("slice_ab", radius));
     commit_settings(PAIR_ORIGIN, PAIR_PITCH, radius);
     expect_register(ADDR_RING_DOWN, {19'd0, 5'(radius), 3'd0, 5'(radius)});
     expect_register(ADDR_COMMITTED, {16'(PAIR_PITCH), 16'(PAIR_ORIGIN)});
     expected_positions = '{PAIR_SLICE_Z};
-    send_frame(1'b0, POSITION_A);
-    send_frame(1'b1, POSITION_B);
+    send_frame(FRAME_A, POSITION_A);
+    send_frame(FRAME_B, POSITION_B);
     wait_slices(1);
     close_slices(1);
+    expect_status(ADDR_FRAMES, PAIR_FRAMES, CHECK_FRAMES);
   endtask
 
   // The radius alone is committed while the first slice of the plane-ring
@@ -643,7 +910,7 @@ module ring_down_tb;
     expected_positions = '{RING_FIRST_Z, RING_SECOND_Z};
     fork
       foreach (RING_POSITIONS[i])
-        send_frame(i % 2 == 1, RING_POSITIONS[i]);
+        send_frame(i % 2 == 0 ? FRAME_A : FRAME_B, RING_POSITIONS[i]);
       begin
         // Well before the centre rows, which are the only ones the radius changes
         wait_slice_beat(1, 1000);
@@ -712,6 +979,22 @@ module ring_down_tb;
     ahb_write(ADDR_ID, 32'h0);
     expect_register(ADDR_ID, ID_VALUE);
 
+    // Restart count beside the radius
+    expect_register(ADDR_RESTART, 0);
+    ahb_write(ADDR_COMMIT, 32'h3);
+    expect_register(ADDR_RESTART, 1);
+    expect_register(ADDR_RING_DOWN, 32'h0000_0000);
+    ahb_write(ADDR_RING_DOWN, 32'h0000_001c);
+    ahb_write(ADDR_COMMIT, 32'h3);
+    expect_register(ADDR_RESTART, 2);
+    expect_register(ADDR_RING_DOWN, 32'h0000_1c1c);
+    ahb_write(ADDR_COMMIT, 32'h2);
+    expect_register(ADDR_RESTART, 2);
+    ahb_write(ADDR_COMMIT, 32'hffff_ff03, SIZE_BYTE);
+    expect_register(ADDR_RESTART, 3);
+    ahb_write(ADDR_COMMIT, 32'h3);
+    expect_register(ADDR_RESTART, 4);
+
     // A fabric reset clears the radius and the committed radius
     ahb_write(ADDR_RING_DOWN, 32'h0000_0011);
     @(posedge fabric_clk);
@@ -721,6 +1004,7 @@ module ring_down_tb;
     release_fabric_reset();
     expect_register(ADDR_RING_DOWN, 0);
     expect_register(ADDR_COMMITTED, 0);
+    expect_register(ADDR_RESTART, 0);
     expect_register(ADDR_ID, ID_VALUE);
     repeat (20) @(posedge fabric_clk);
   endtask
@@ -738,10 +1022,88 @@ module ring_down_tb;
     repeat (200) @(posedge core_clk);
     pulse_core_reset(30);
     expected_positions = '{PAIR_SLICE_Z};
-    send_frame(1'b0, POSITION_A);
-    send_frame(1'b1, POSITION_B);
+    send_frame(FRAME_A, POSITION_A);
+    send_frame(FRAME_B, POSITION_B);
     wait_slices(1);
     close_slices(1);
+  endtask
+
+  // Malformed and stray input around a pair rendered at radius 31
+  task automatic test_malformed();
+    watchdog_cycles = 380000;
+    plan(CHECK_SLICE_CONTENT);
+    plan(CHECK_SLICE_POSITION);
+    plan(CHECK_SLICE_COUNT);
+    plan(CHECK_FRAMES);
+    plan(CHECK_DRIFT);
+
+    start_up();
+    load_expected(0, "tests/cases/slice_ab.hex", ring_down_file("slice_ab", 31));
+    commit_settings(PAIR_ORIGIN, PAIR_PITCH, 31);
+    expected_positions = '{PAIR_SLICE_Z};
+    line_valid_percent = 80;
+
+    // Frame with a wrong line number, consumed to its end
+    send_stray(40);
+    send_frame(FRAME_NOISE, 3000, BEATS_PER_FRAME, 5000);
+    send_stray(16);
+    expect_status(ADDR_FRAMES, 32'h0001_0000, CHECK_FRAMES);
+
+    // Frame cut short by frame A
+    send_frame(FRAME_NOISE, 4000, 3000);
+    send_frame(FRAME_A, POSITION_A);
+    send_stray(8);
+    send_frame(FRAME_B, POSITION_B);
+    expect_status(ADDR_FRAMES, 32'h0002_0002, CHECK_FRAMES);
+
+    wait_slices(1);
+    expect_register(ADDR_DRIFT, PAIR_DRIFT, CHECK_DRIFT);
+    close_slices(1);
+  endtask
+
+  // Peak pick on flat profiles and ties, with rendering off
+  task automatic test_flat();
+    watchdog_cycles = 140000;
+    plan(CHECK_DRIFT);
+    plan(CHECK_FRAMES);
+    plan(CHECK_SLICE_COUNT);
+
+    start_up();
+    send_frame(FRAME_A, POSITION_A);
+    send_frame(FRAME_B, POSITION_B);
+    expect_drift(PAIR_DRIFT);
+
+    send_frame(FRAME_ZERO, POSITION_B + 100);
+    expect_drift({16'd2, 8'h00, 8'(OFFSET_B)});
+    send_frame(FRAME_FLAT, POSITION_B + 200);
+    expect_drift({16'd3, 8'h00, 8'(OFFSET_B)});
+    send_frame(FRAME_A, POSITION_B + 300);
+    expect_drift({16'd4, 8'h00, 8'(OFFSET_B)});
+
+    // A rotated pair afterwards
+    send_frame(FRAME_B, POSITION_B + 400);
+    expect_drift({16'd5, 8'(PEAK_LAG), 8'(OFFSET_B - PEAK_LAG)});
+
+    // Frame B turned back by the same lines gives the negative lag of its own profile.
+    send_frame(FRAME_B_BACK, POSITION_B + 500);
+    expect_drift({16'd6, 2'b00, 6'(-PEAK_LAG), 8'(OFFSET_B)});
+
+    // Every lag ties against a flat profile. With odd line sums against sums of alternating
+    // parity, the products alternate in parity too, so the tie rests on the low accumulator bits.
+    send_frame(FRAME_FLAT_ODD, POSITION_B + 600);
+    expect_drift({16'd7, 8'h00, 8'(OFFSET_B)});
+    send_frame(FRAME_RIPPLE, POSITION_B + 700);
+    expect_drift({16'd8, 8'h00, 8'(OFFSET_B)});
+
+    // Ties away from lag 0. Against the ripple every odd lag ties, and against the spike lags -1
+    // and +1 tie. Both times lag -1 must win.
+    send_frame(FRAME_SPIKE, POSITION_B + 800);
+    expect_drift({16'd9, 8'h3f, 8'(OFFSET_B + 1)});
+    send_frame(FRAME_SPIKE_PAIR, POSITION_B + 900);
+    expect_drift({16'd10, 8'h3f, 8'(OFFSET_B + 2)});
+    expect_register(ADDR_FRAMES, 32'h0000_000b, CHECK_FRAMES);
+    if (!check(CHECK_SLICE_COUNT, voxel_beats == 0))
+      note($sformatf("%0d voxel beats with rendering off", voxel_beats));
   endtask
 
   // MAIN
@@ -752,6 +1114,15 @@ module ring_down_tb;
     load_frames();
     plan(CHECK_CASE_FILE);
     plan(CHECK_PASS_THROUGH);
+    plan(CHECK_RESET_QUIET);
+    plan(CHECK_BUS_RESPONSE);
+    plan(CHECK_BUS_IDLE_DATA);
+`ifdef SRAM_PIN_MONITOR
+    plan(CHECK_SRAM_ACCESS);
+    plan(CHECK_SRAM_PLANES);
+`else
+    $display("SRAM pin checks off: the macro models are the kit's");
+`endif
 
     case (test_name)
       "base_output": test_base_output();
@@ -759,6 +1130,8 @@ module ring_down_tb;
       "change": test_change();
       "registers": test_registers();
       "core_reset": test_core_reset();
+      "malformed": test_malformed();
+      "flat": test_flat();
       default: begin
         $display("ERROR unknown test %s", test_name);
         error_total++;
