@@ -577,10 +577,17 @@ The bench ``tb/ring_down_tb.sv`` runs on the patched copy through
 beat with the model (``tests/cases/README.rst``):
 
 - radius 0, never written, against ``slice_ab.hex``,
-- radius 1, 16 and 31 against the ring-down cases of ``slice_ab``,
+- radius 1, 16 and 31 against the ring-down cases of ``slice_ab``, radius 16
+  with ``voxel_tready`` stalls and gaps in the line input,
 - scenario R1, where the radius alone changes from 16 to 31 while the first
   slice renders,
-- radius 31 committed before a core reset and applied after it.
+- radius 31 committed before a core reset and applied after it,
+- radius 31 after stray beats, a frame with a wrong line number and a frame
+  cut short.
 
-A register run reads ``RING_DOWN`` and ``ID`` back through byte lanes,
-commits and a fabric reset.
+A register run reads ``RING_DOWN``, ``ID`` and ``RESTART`` back through byte
+lanes, commits and a fabric reset, and a drift run checks ``DRIFT`` over the
+base bench's profile sequence with rendering off. Every run also checks the
+SRAM pin rules on all fourteen macros, the quiet outputs in core reset, the
+bus response and the idle read data. The bench catches the mutant bars
+without the base bench, as a release run requires.

@@ -41,11 +41,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# The base bench's runs that read neither ID nor offset 0x18, the two
-# places where the revisions differ, count for the mutants and coverage too.
-[[extra_bench]]
-top = "volume_assembler_tb"
-files = ["tb/volume_assembler_tb.sv"]
-plusargs = ["+test=workload", "+test=backpressure", "+test=malformed", "+test=sequence", "+test=wrap",
-    "+test=restart", "+test=flat", "+test=power_up", "+test=ring"]
