@@ -230,6 +230,39 @@ foreach pass {weak limit macro} {
 }
 puts "Heavy nets: $heavy_fixed fixes"
 
+# SRAM OUTPUTS
+# Sign-off holds an SRAM output to the last load of its Liberty tables
+# (64 fF), which the timer does not read as a limit. An output whose net
+# reads over 45 fF gets a sg13g2_buf_4 at its pin, which takes every load.
+set macro_outputs_fixed 0
+set report_file [file tempfile report_name]
+close $report_file
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set db_net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $db_net eq "NULL"} {
+            continue
+        }
+        report_net -digits 4 [$db_net getName] > $report_name
+        set channel [open $report_name]
+        set text [read $channel]
+        close $channel
+        if {![regexp {Total capacitance: \S+-(\S+)} $text -> load] || $load <= 0.045} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net [$db_net getName] -buffer_cell sg13g2_buf_4 -buffer_name eco_sram_out_$macro_outputs_fixed \
+            -net_name eco_sram_out_net_$macro_outputs_fixed -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts [format "SRAM output: %s/%s %.1f fF, buffered" [$inst getName] [[$iterm getMTerm] getName] [expr {1000 * $load}]]
+        incr macro_outputs_fixed
+    }
+}
+file delete $report_name
+puts "SRAM outputs: $macro_outputs_fixed buffered"
+
 # HOLD
 # Each endpoint under 30 ps of hold slack at slow or fast gets a delay cell
 # in front of it, the smallest that makes its hold without taking its setup
@@ -397,6 +430,74 @@ for {set antenna_round 0} {$antenna_round < 3} {incr antenna_round} {
         break
     }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route -output_drc $reports/5_eco_${round}_route_drc.rpt -verbose 1
+}
+
+# ANTENNA BUFFERS
+# A diode does not lift the Metal2 area limit, and on the clean run of
+# f9213d4 a 1 mm write-data net kept a ratio of 508 with three diodes. A gate
+# pin that still breaks the rule gets a buffer beside it, which leaves the
+# gate a short wire, and both nets are routed again.
+proc antenna_pins {report_name} {
+    set pins {}
+    set pin ""
+    set channel [open $report_name]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Net:\s+(\S+)} $line]} {
+            set pin ""
+        } elseif {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+            lappend pins $pin
+            set pin ""
+        }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+if {[check_antennas -report_file $reports/5_eco_${round}_antennas.rpt]} {
+    set violating [antenna_pins $reports/5_eco_${round}_antennas.rpt]
+    global_route -start_incremental
+    set before_buffers [dict create]
+    foreach inst [$block getInsts] {
+        dict set before_buffers [$inst getName] 1
+    }
+    set antenna_nets {}
+    foreach pin_name $violating {
+        set iterm [find_iterm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "antenna buffer: no pin $pin_name"
+        }
+        set index [llength $antenna_nets]
+        lappend antenna_nets [[$iterm getNet] getName] eco_antenna_net_$index
+        lassign [$iterm getAvgXY] found x y
+        set sta_pin [get_pins -quiet "[get_full_name [get_cells -quiet [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"]
+        if {$sta_pin eq ""} {
+            error "antenna buffer: the timer has no pin $pin_name"
+        }
+        insert_buffer -load_pins $sta_pin -buffer_cell sg13g2_buf_2 -buffer_name eco_antenna_$index \
+            -net_name eco_antenna_net_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        puts "Antenna: buffer in front of $pin_name"
+    }
+    set unlocked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before_buffers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unlocked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $unlocked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach name $antenna_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
     detailed_route -output_drc $reports/5_eco_${round}_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/5_eco_${round}_antennas.rpt

@@ -569,6 +569,46 @@ def main():
     if unreached:
         sys.exit(f"eco_cone: changed endpoints with no place in the layout: {unreached[:5]}")
 
+    # FANOUT OF NEW NETS
+    # The patched netlist is taken before the flow's repair, so one of its
+    # gates can drive more loads than the fanout limit. Such a gate is cloned
+    # with the same inputs, and each copy takes up to the limit.
+    def new_net_loads():
+        loads = defaultdict(list)
+        for record in new_cells.values():
+            for pin, source in record["inputs"].items():
+                if source[0] == "net":
+                    loads[source[1]].append(("cell", record["name"], pin))
+        for index, (head, source, key) in enumerate(rewires):
+            if source[0] == "net":
+                loads[source[1]].append(("rewire", index, None))
+        return loads
+
+    changed_fanout = True
+    while changed_fanout:
+        changed_fanout = False
+        drivers = {net: record["name"] for record in new_cells.values() for net in record["outputs"].values()}
+        for net, loads in sorted(new_net_loads().items()):
+            if len(loads) <= FANOUT_LIMIT or net not in drivers:
+                continue
+            original = new_cells[drivers[net]]
+            for start in range(FANOUT_LIMIT, len(loads), FANOUT_LIMIT):
+                name = fresh("cell")
+                record = add_cell(name, original["master"], original["origin"])
+                record["inputs"] = dict(original["inputs"])
+                pin = next(iter(original["outputs"]))
+                output = fresh("net")
+                record["outputs"][pin] = output
+                for kind, owner, load_pin in loads[start:start + FANOUT_LIMIT]:
+                    if kind == "cell":
+                        new_cells[owner]["inputs"][load_pin] = ("net", output)
+                    else:
+                        head, source, key = rewires[owner]
+                        rewires[owner] = (head, ("net", output), key)
+            say(f"Fanout: new net {net} has {len(loads)} loads, {drivers[net]} copied")
+            changed_fanout = True
+            break
+
     # PLACES
     # A new cell sits at the mean of what it connects to: the drivers of the
     # layout nets it reads, the cells it feeds and the other new cells.

@@ -15,8 +15,46 @@ gds = "build/flow_eco/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*_flop_*", "*ring_down*", "u_register_file.config_transfer[36]*", "u_register_file.config_transfer[37]*",
-    "u_register_file.config_transfer[38]*", "u_register_file.config_transfer[39]*", "u_register_file.config_transfer[40]*"]
-reason = "The revision's 27 new registers join existing clock leaves, and the spare flops that some of them reuse leave the tree under their spare names; no clock cell is added, moved or resized."
+    "u_register_file.config_transfer[38]*", "u_register_file.config_transfer[39]*", "u_register_file.config_transfer[40]*",
+    "clkbuf_leaf_95_clock_root_net_core_clk"]
+reason = "The revision's 27 new registers join existing clock leaves, and the spare flops that some of them reuse leave the tree under their spare names. The leaf buffer clkbuf_leaf_95_clock_root_net_core_clk stays in place and unchanged, but its only registers were three spare flops that the revision moves to the committed-settings clock, so the tree no longer reaches it. No clock cell is added, moved or resized."
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "The slave answers every transfer with no wait state and OKAY, so both outputs are tied."
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+    "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is read, and no register has a writable field above bit 15."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.config_request", "u_register_file.config_acknowledge",
+    "u_register_file.status_request", "u_register_file.status_acknowledge"]
+reason = "Request and acknowledge toggles of the configuration and status handshakes, each read through a two-stage sync_bit."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "The core reset is asserted asynchronously and released through the reset synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.config_transfer"]
+to = ["u_register_file.config_origin", "u_register_file.config_pitch", "u_register_file.config_restart",
+    "u_register_file.config_ring_down"]
+reason = "Held configuration snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.status_transfer"]
+to = ["u_register_file.status"]
+reason = "Held status snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
 
 [[inserted]]
 hold = { scan_en = 0 }
