@@ -62,6 +62,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan enables and chains are connected in the layout flow, and functional mode holds the shift enable low."
 
+[decks]
+# The kit's extra-rule decks took 2 h 24 min on this 7.5 mm2 die and
+# reported no marker on the first routed layout (runs/signoff_first.rst); a
+# release run leaves them out above 10,000 cells. The main decks run in full.
+extra_rules = false
+
 # Macro models with the pin monitor, which turn on the base bench's SRAM
 # pin checks
 [[macro]]
