@@ -383,7 +383,7 @@ eco-scan-sim:
 	scripts/scan_sim.sh $(ECO_DIR)/6_final.odb $(CHECKS_DIR)/eco_scan_sim
 
 eco-xcheck:
-	scripts/xcheck.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_xcheck
+	scripts/xcheck.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_xcheck 56410101
 
 eco-targets: $(ECO_DIR)/6_final.slow.spef
 	TARGETS_SPEF_SLOW=$(ECO_DIR)/6_final.slow.spef TARGETS_SPEF_TYP=$(ECO_DIR)/6_final.spef \

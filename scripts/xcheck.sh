@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 source=${1:-.}
 work=${2:-build/checks/xcheck}
+identifier=${3:-56410100}
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 srams=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -34,7 +35,7 @@ if ! timeout 600 iverilog -g2012 -gspecify -DFUNCTIONAL -s xcheck_tb -o "$work/x
     grep -i error "$work/compile.log" | head -20
     fail "the RTL does not compile, see $work/compile.log"
 fi
-timeout 600 vvp -n "$work/xcheck_tb.vvp" > "$work/sim.log" 2>&1
+timeout 600 vvp -n "$work/xcheck_tb.vvp" +id=$identifier > "$work/sim.log" 2>&1
 status=$?
 grep -E '^(ERROR|xcheck:)' "$work/sim.log"
 if [ $status -ne 0 ]; then

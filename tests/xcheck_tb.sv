@@ -220,8 +220,10 @@ module xcheck_tb;
   logic [31:0] identifier;
   logic [31:0] committed;
   logic [31:0] ignored;
+  logic [31:0] expected_identifier = 32'h5641_0100;  // +id=HEX for the ring-down revision
 
   initial begin
+    void'($value$plusargs("id=%h", expected_identifier));
     wait (core_released && fabric_released);
     repeat (10) @(posedge fabric_clk);
     ahb_transfer(1'b0, ADDR_ID, 32'd0, identifier);
@@ -237,7 +239,7 @@ module xcheck_tb;
     #(CORE_PERIOD_NS / 4.0);
     $display("xcheck: %0d samples, %0d with X or Z, %0d line beats taken, ID %h, COMMITTED %h",
              samples, unknown, beats_taken, identifier, committed);
-    if (unknown == 0 && samples > 0 && beats_taken == LINE_BEATS && identifier === 32'h5641_0100 &&
+    if (unknown == 0 && samples > 0 && beats_taken == LINE_BEATS && identifier === expected_identifier &&
         committed === 32'h0064_001e)
       $display("XCHECK PASS");
     else
