@@ -165,8 +165,10 @@ proc violating_drivers {} {
 }
 # Sign-off also holds the SRAM input pins to the last slew of their Liberty
 # tables (0.595 ns at slow, 0.476 ns at typical, 0.38 ns at fast), which the
-# timer does not read as a limit. Their drivers count as heavy from 0.5 ns at
-# slow, about 0.4 ns at typical and 0.32 ns at fast.
+# timer does not read as a limit. Their drivers count as heavy from 0.4 ns at
+# slow. On the clean run of 8f41849 the second round's reroute took an SRAM
+# data net from 46 to 68 fF and its slew from under 0.5 to 0.61 ns, so the
+# margin covers a detour of that size.
 proc macro_pin_drivers {} {
     set drivers [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -179,7 +181,7 @@ proc macro_pin_drivers {} {
                 continue
             }
             set pin [get_pins -quiet "[get_full_name [get_cells -quiet [$inst getName]]]/[[$iterm getMTerm] getName]"]
-            if {$pin eq "" || [get_property $pin slew_max] <= 0.5} {
+            if {$pin eq "" || [get_property $pin slew_max] <= 0.4} {
                 continue
             }
             foreach driver [$db_net getITerms] {
