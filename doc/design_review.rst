@@ -63,11 +63,11 @@ it. Bench runs are named by their ``+test=`` argument.
        synchronizer. The pass-through registers have no reset.
      - bench ``fabric_reset``, ``core_reset`` and the pass-through checker
        in every run, on the RTL and on both netlists (sign-off
-       ``gatesim``); on the final netlist of run ``signoff_fence``
-       (8a02fcb): ``gatesim`` passed, ``make xcheck`` passed (no control
-       output unknown after both resets) and ``make targets`` traced the
-       pass-through's 73 bits through two registers at the west and east
-       edges (``runs/signoff_fence.rst``)
+       ``gatesim``); on the final netlist of the closing run
+       ``signoff_release`` (f962692): ``gatesim`` passed, ``make xcheck``
+       passed (no control output unknown after both resets) and ``make
+       targets`` traced the pass-through's 73 bits through two registers at
+       the west and east edges (``runs/signoff_release.rst``)
    * - R6
      - After a core reset, slices would blend a plane that was never
        written, and the first frame would be correlated against an
@@ -91,8 +91,8 @@ it. Bench runs are named by their ``+test=`` argument.
      - serious
      - A Metal5 macro grid over every SRAM instance, found by query.
      - CI flow (fails on an unconnected supply); sign-off ``macros``,
-       ``grid`` and ``lvs`` on the routed block, all passed in run
-       ``signoff_fence`` (8a02fcb, ``runs/signoff_fence.rst``)
+       ``grid`` and ``lvs`` on the routed block, all passed in the closing
+       run ``signoff_release`` (f962692, ``runs/signoff_release.rst``)
    * - R9
      - At 18,000 cells a 52% core at 1.6:1 is narrower than a macro row
        with its gaps.
@@ -108,14 +108,12 @@ it. Bench runs are named by their ``+test=`` argument.
      - The first AND-OR-invert level of the bank select sits at the pins.
      - bank-select path at placement and after the tree
        (``runs/place_bank_select.rst``, ``runs/clock_tree.rst``); sign-off
-       ``electrical`` and ``slack``. Run ``signoff_fence`` (8a02fcb):
-       sign-off's capacitance items passed, and on its slow and fast
-       parasitics the paths from the twelve plane macros' A_CLK to their
-       capture registers read +0.442 ns setup at slow (the block's worst
-       setup path, into ``bank_data[22]``) and +6.364 ns at fast, and
-       +6.730 ns / +2.384 ns hold at slow / fast; the 768 A_DOUT nets
-       carry 11.3 fF of wire at the median and 29.9 fF at most at slow
-       (``runs/signoff_fence.rst``)
+       ``electrical`` and ``slack``. Closing run ``signoff_release``
+       (f962692): sign-off's capacitance items passed, and the worst setup
+       path of the block at slow is the bank select, +0.248 ns from
+       ``MACRO[3]``'s A_CLK into ``bank_data[27]``; on the flow's slow
+       extraction the 768 plane-macro A_DOUT nets carry 13.5 fF at the
+       median and 33.0 fF at most (``runs/signoff_release.rst``)
    * - R11
      - The locked cell limit of 60,000 is twice the planned 30,000, so a
        netlist of 90,000 cells would pass the size check.

@@ -8,7 +8,9 @@ Ports and registers are in ``interface.rst``, and behaviour in
 Hand-off views
 --------------
 
-``make handoff`` writes the views of each revision into ``build/handoff/``:
+``make handoff`` writes the base revision's views into ``build/handoff/``,
+and ``make eco-handoff`` the ring-down revision's into
+``build/handoff_eco/``, under the same file names:
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +31,8 @@ Hand-off views
    * - constraints
      - ``volume_assembler_func.sdc``, ``volume_assembler_shift.sdc``
 
-The revision with the ring-down change is built from the same database by
-the ECO stage and handed off in its own folder.
+The LEF and Liberty views of both revisions are also kept in
+``handoff/base/`` and ``handoff/ring_down/``.
 
 Placement and power
 -------------------
@@ -50,10 +52,32 @@ Clocks and resets
 
 - ``core_clk`` (100 MHz) and ``fabric_clk`` (66 MHz) are asynchronous. Both
   trees start at their south pins, and the Liberty views carry the insertion
-  delay. In the base revision's views (``handoff/base/``) ``core_clk``
-  reaches its sinks 1.753 to 2.920 ns after its pin at slow and 0.852 to
-  1.321 ns at fast, ``fabric_clk`` 1.261 to 1.526 ns and 0.561 to
-  0.661 ns.
+  delay (rising edge, from the pin to the earliest and latest sink):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, revision
+       - slow
+       - typical
+       - fast
+     * - ``core_clk``, base
+       - 1.776 to 2.889 ns
+       - 1.208 to 1.849 ns
+       - 0.870 to 1.289 ns
+     * - ``core_clk``, ring-down
+       - 1.778 to 2.891 ns
+       - 1.210 to 1.850 ns
+       - 0.871 to 1.290 ns
+     * - ``fabric_clk``, base
+       - 1.285 to 1.554 ns
+       - 0.840 to 0.991 ns
+       - 0.579 to 0.680 ns
+     * - ``fabric_clk``, ring-down
+       - 1.289 to 1.562 ns
+       - 0.843 to 0.996 ns
+       - 0.581 to 0.683 ns
+
 - ``core_rst_n`` may be asserted and released at any time. It is released
   inside the block through a two-stage synchronizer.
 - ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as
@@ -127,4 +151,4 @@ written for the ring-down revision runs on both.
 
 The pass-through keeps its two-cycle latency in both revisions, and no
 port timing changes. The timing views of each revision are written from its
-own routed database; those of the ring-down revision have not been built.
+own routed database and extraction (``runs/handoff.rst``).

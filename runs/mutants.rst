@@ -137,3 +137,50 @@ The same commits also changed two runs. ``core_reset`` now resets while
 line 100 of frame B arrives and sends the rest of B, a cut frame and a
 frame starting at line 1 before the pair, and ``ring`` commits origin 0 and
 pitch 50 during its first slice (review rows D4 and D5).
+
+Ring-down bench
+---------------
+
+A release run counts no ``[[extra_bench]]``, so the ring-down revision's
+bench (``tb/ring_down_tb.sv``) must meet the bars alone. With its first
+seven runs it caught 21 of 30 mutants over all modules (bar 26) and 14 of
+20 in control logic, in ``signoff run --only coverage,mutants`` on the
+patched RTL of 87198e1. The survivors sat where the base bench's checks
+and runs had no counterpart in the ring-down bench: SRAM pin rules
+(``MACRO[1]`` enabled in every cycle), read data outside a read's data
+phase, voxel stalls, malformed frames and correlation ties.
+
+Commit 999dab9 ports the base bench's checks that run in every test (SRAM
+pin rules on all fourteen macros, quiet outputs in core reset, bus response
+and idle read data, a stalled beat held unchanged), renders the radius 16
+slice with ``voxel_tready`` stalls, and adds a ``malformed`` run at radius
+31 and a ``flat`` run of the drift sequence. All nine runs take 12.2 s
+together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - seven runs (87198e1)
+     - nine runs (999dab9)
+   * - mutants over all modules
+     - 21 of 30
+     - 28 of 30 (bar 26)
+   * - mutants in control logic
+     - 14 of 20
+     - 16 of 20 (bar 14)
+
+The second column is from ``signoff run signoff/volume_assembler_eco.toml
+--only lock,design,bench,coverage,mutants`` at 8ccb66c (332 s on four
+cores). Its six survivors are ``issue_ready`` and FIFO entry 0 ``last`` in
+``voxel_output``, the queue entry 2 write condition and ``group_wraps``
+stuck at 1 in ``drift_estimator``, and ``profile_write_enable`` and
+``slice_start`` never reset. The first three are the base bench's
+survivors above. The reasons for the other three come from tracing each
+through the RTL and were not proved. ``profile_write_enable`` without a reset writes at most one
+zero to profile address 0 in reset, which the first frame rewrites before
+any correlation reads it. ``slice_start`` without a reset can only pulse in
+reset, and what it loads is loaded again at the next real slice start. With
+``group_wraps`` stuck at 1 the correlation waits for two lines of the queue
+in every group, and the queue's read-ahead always holds two, so the first
+beat still comes 1,520 cycles after frame B.

@@ -20,3 +20,6 @@ signoff_fence,8a02fcb,sign-off,0.442,,,-0.407,0,0,829565,54.09,make signoff from
 eco2_trial,9b23c9f,post-route repair round 2 (trial; sign-off --only),0.401,,,-0.075,,,,,second round on the routed block of the clean run of 8a02fcb in a working build; hold misses 1/1/4 endpoints (slow/typ/fast) against 30/210/487; SRAM pin slew passes; clocks as before; see runs/eco.rst
 signoff_tree,5fc4954,sign-off,0.346,,,0.037,0,0,866190,54.58,make signoff from a clean clone; FAIL: clock buffers and their nets share names so the final netlist does not compile (rtl/equiv/structure/crossings/power/ir/gatesim) and 1015 clock nets read partly unannotated; slack/clocks/electrical items pass (provisional); stale pending rows and record fail; 1617 delay cells and 1453 clock padding buffers; see runs/signoff_tree.rst
 signoff_names,81fa43c,sign-off,0.248,,,0.014,0,0,869999,54.63,make signoff from a clean clone; every design check passes (parasitics equiv rtl gatesim power ir lvs drc slack clocks electrical); FAIL only on five stale pending rows and record; own targets fail (utilization 54.63% and clock skew 1.167 ns insertion 2.981 ns fabric skew 0.265 ns); 1850 delay cells; see runs/signoff_names.rst
+signoff_release_1,f9213d4,sign-off,0.342,,,0.030,0,0,868120,,clean clone of main; flow of 81fa43c; FAIL: antenna (net19887 ratio 508 at a write-data register after three diodes) and SRAM output load (profile A_DOUT[2] 64.75 fF against 64); record; see runs/signoff_release.rst
+signoff_release_2,882a109,sign-off,0.293,,,0.031,0,0,867860,54.60,SRAM outputs buffered and antenna buffers in the post-route stage; FAIL: SRAM input slew 0.611 ns at MACRO[7] A_DIN[16] after the second round's reroute; see runs/signoff_release.rst
+signoff_release,f962692,sign-off,0.248,,,0.030,0,0,869453,54.62,SRAM input drivers heavy from 0.4 ns; base SIGNOFF PASS (--record); own targets fail (clock skew 1.113 ns insertion 2.951 ns fabric skew 0.269 ns utilization 54.62%); 1811 delay cells; see runs/signoff_release.rst

@@ -13,40 +13,68 @@ port and register reference `doc/interface.rst`, and the integration notes
 
 ![routed layout](runs/routed.png)
 
-Routed layout of the clean run of commit 5fc4954 (`runs/routed.png`; the
-first layout, of a041d91, is `runs/routed_first.png`). The closing run's
-layout differs from it only in the clock stage's buffers.
+Routed layout of the base revision from the closing run `signoff_release`
+(commit f962692, `runs/routed.png`; the first layout, of a041d91, is
+`runs/routed_first.png`).
+
+## Release 1.0
+
+Both revisions are signed off. The closing run `signoff_release`
+(`runs/signoff_release.rst`) is `make signoff`'s sequence from a clean
+clone of commit f962692: the base built to GDS, the ring-down revision made
+from its routed database by the ECO stage, both judged by `signoff run` in
+both modes at slow, typical and fast, and the project's own checks run on
+each. Both whole runs ended in `SIGNOFF PASS` and wrote `runs/signoff.csv`
+(`--record`); the `--release` runs follow on the commit that holds those
+figures.
+
+| revision | sign-off | own checks |
+|---|---|---|
+| base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 28 checks | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails (own clock and utilization targets, below) |
+| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 29 checks | `check-eco-frozen`, `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
+
+Closed: every check of the `signoff` command on both revisions, the
+die-area goal, the ring-down ECO with its equivalence proof and frozen
+items, and the hand-off views of both revisions (`handoff/base/`,
+`handoff/ring_down/`, `runs/handoff.rst`).
+
+Open: the project's own clock targets and utilization window, listed in
+`signoff/pending` under `targets` and `eco-targets` with their figures, and
+the delay-cell count (1,811 against about 300). The kit's extra DRC decks
+have no result on the closing layout at this commit; sign-off runs the
+main decks. Sign-off does not check metal density, since the block has no
+metal fill.
+
+To build both revisions and their views from a clean checkout:
+
+    make signoff                    # base to GDS, ring-down ECO, both sign-off runs, own checks
+    make handoff eco-handoff        # views in build/handoff/ and build/handoff_eco/
 
 ## Targets and results
 
-The closing run is `signoff_names` (`runs/signoff_names.rst`): `make
-signoff` from a clean checkout of commit 81fa43c built every stage to GDS
-and ran the whole `signoff run` in both modes at every corner. Every check
-that judges the design passed; that run failed only on five stale rows of
-`signoff/pending` and on `record`. Commit b4e1d5a empties the pending list
-and changes no file that `make signoff` builds from, and a `--record` run of
-its configuration on the same build wrote `runs/signoff.csv` with the
-verdict **`SIGNOFF PASS`** (29 checks passed; `record` not applicable in that run, since it writes the figures). The block is signed off at its targets by the `signoff` command at b4e1d5a and its successors, which change no file the flow builds from. The project's own `targets` check still fails (below), so the closure work is not finished.
-Figures are from `signoff_names` unless a row names another run; all runs
-are in `runs/runs.csv`.
+Figures are from `signoff_release` (base revision, commit f962692) unless a
+row names another run; all runs are in `runs/runs.csv`.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_names` bench (81fa43c) |
-| size | about 30,000 cells | synthesized cells with the write-data copies at `LANES = 6`; size check passes | `signoff_names` (81fa43c) |
-| die area (locked goal) | at most 7,616,000 um2 | 7,616,000 um2 (goals pass) | `signoff_names` (81fa43c) |
-| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.248 ns (bank-select path) | `signoff_names` (81fa43c) |
-| hold, 50 ps, every corner and mode | slack >= 0 | +0.014 ns worst, none failing | `signoff_names` (81fa43c) |
-| clock-pin slew at typical | at most 150 ps | 62.5 ps | `signoff_names` (81fa43c) |
-| port skew | within 0.5 ns of the mean | 0.417 ns | `signoff_names` (81fa43c) |
-| electrical limits (SRAM pins included) | within Liberty limits | pass | `signoff_names` (81fa43c) |
-| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24) | `signoff_names` (81fa43c) |
-| static IR drop, power | 3% per rail | pass (`ir`, `power`) | `signoff_names` (81fa43c) |
-| routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_names` (81fa43c) |
-| coverage, mutants | 90%; 85% all and 70% control | pass | `signoff_names` (81fa43c) |
-| utilization | 52%, which fixes the outline at RTL freeze | **54.63% routed** (own window 52% +/- 2 fails); 52.81% placed in `signoff_tree` | `signoff_names` (81fa43c) |
-| clock tree (own targets, slow, routed) | skew 0.3 ns core_clk (SRAM clocks included), 0.2 ns fabric_clk; insertion 2.5 ns | **1.167 ns, 0.265 ns, 2.981 ns** | `signoff_names` (81fa43c) |
-| delay cells | about 300 | **1,850** (clock stage 727, route stage 394, post-route 633 + 96) | `signoff_names` (81fa43c) |
+| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_release` bench (f962692) |
+| size | about 30,000 cells | 30,191 logic cells, 37,298 synthesized with buffers; size check passes | `signoff_release` (f962692) |
+| die area (locked goal) | at most 7,616,000 um2 | 7,615,977 um2 (goals pass) | `signoff_release` (f962692) |
+| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.248 ns (bank-select path, `MACRO[3]` into `bank_data[27]`) | `signoff_release` (f962692) |
+| hold, 50 ps, every corner and mode | slack >= 0 | +0.030 ns worst (fast), none failing | `signoff_release` (f962692) |
+| clock-pin slew at typical | at most 150 ps | 64.9 ps | `signoff_release` (f962692) |
+| port skew | within 0.5 ns of the mean (own target 0.4 ns) | 0.285 ns | `signoff_release` (f962692) |
+| electrical limits (SRAM pins included) | within Liberty limits | pass | `signoff_release` (f962692) |
+| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24) | `signoff_release` (f962692) |
+| static IR drop, power | 3% per rail | 0.16%, 99.3 mW (`ir`, `power`) | `signoff_release` (f962692) |
+| routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release` (f962692) |
+| coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.4% lines, 98.9% branches; 28 of 30, 16 of 20 | `signoff_release` (f962692) |
+| utilization | 52%, which fixes the outline at RTL freeze | **54.62% routed** (own window 52% +/- 2 fails) | `signoff_release` (f962692) |
+| clock tree (own targets, slow, routed) | skew 0.3 ns core_clk (SRAM clocks included), 0.2 ns fabric_clk; insertion 2.5 ns | **1.113 ns, 0.269 ns, 2.951 ns** | `signoff_release` (f962692) |
+| delay cells | about 300 | **1,811** (clock stage 636, route stage 345, post-route 726 + 104) | `signoff_release` (f962692) |
+
+The ring-down revision's figures are in `runs/signoff_release.rst` and
+`runs/eco_ring_down.rst`.
 
 ## Status
 
@@ -56,85 +84,67 @@ its write-data registers per plane, so that each copy sits in the channel
 its macro row faces; a single copy drove six macros in three rows, and its
 nets climbed over the middle row (1.29 ns of slew on SRAM data pins in
 `signoff_fence`). The `rtl` and `equiv` checks pass on it in
-`signoff_names`.
+`signoff_release`.
 
 Closed:
 
 - Full-size RTL of every unit with the reference model, and a self-checking
-  bench of twelve runs that passes on the RTL. The bench now checks the
-  SRAM pin rules of `doc/plan.rst` on all fourteen macros through the
-  macro models in `tb/sram_models.sv`, which catches the two mutant
-  survivors of the earlier draw (`runs/mutants.rst`). Review rows D4 and
-  D5 of `doc/design_review.rst` name the runs that cover them.
+  bench of twelve runs that passes on the RTL and checks the SRAM pin rules
+  of `doc/plan.rst` on all fourteen macros through the macro models in
+  `tb/sram_models.sv` (`runs/mutants.rst`). Review rows D4 and D5 of
+  `doc/design_review.rst` name the runs that cover them.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to a routed GDS on the planned floorplan, with eight scan chains, the
   Metal5 macro grid and the ECO spares.
 - The clock stage builds the tree from strong root buffers beside the pins,
-  without the tree builder's insertion-delay padding (1.2 to 1.4 ns of
-  delay buffers at every root before), moves gated branches and the SRAM
-  clocks by arrival, and pads early subtrees (`runs/clock_tree.rst`). SRAM
-  clocks are meant to lead the registers by 0.45 ns at slow, since the
-  SRAMs hold their inputs 0.38 to 0.41 ns after `A_CLK` at fast; in the
-  closing flow the second padding round undoes part of that lead (open
-  below). No later stage sizes or buffers a clock net.
-- The post-route stage's report counted 81 hold misses at fast where
-  sign-off counted 4: it read the SDC before the SPEF, so the port budgets'
-  reference register was picked on unannotated arrivals (`runs/eco.rst`).
-  Both the stage and its report now read the SDC after the SPEF (81fa43c).
+  without the tree builder's insertion-delay padding, moves gated branches
+  and the SRAM clocks by arrival, and pads early subtrees
+  (`runs/clock_tree.rst`). No later stage sizes or buffers a clock net.
+- The post-route stage reads the SDC after the SPEF, as sign-off does
+  (`runs/eco.rst`). On the closing flow it also buffers SRAM outputs whose
+  net reads over 45 fF (six profile-macro outputs, one at 64.7 fF against
+  the table's 64 fF), counts SRAM input drivers as heavy from 0.4 ns at
+  slow, and puts a buffer beside a gate pin whose antenna ratio diodes
+  could not mend (`runs/signoff_release.rst`).
 - The project's own checks: scan shift through all eight chains (`make
   scan-sim`), the four-state reset check (`make xcheck`), the floorplan and
-  scan targets (`make check-floorplan`), and `make targets`, which now
-  measures the clock targets on the routed block with the flow's
-  extraction.
+  scan targets (`make check-floorplan`), and `make targets`, which measures
+  the clock targets on the routed block with the flow's extraction. Each
+  has a ring-down counterpart (`eco-scan-sim`, `eco-xcheck`,
+  `eco-targets`, `check-eco-frozen`).
 
 Open:
 
-- Commit 5c851e2 placed each SRAM clock against its own capture registers
-  (the bank-select setup path read +0.540 ns at the clock stage against
-  +0.198 ns); it was judged at the clock stage only and is taken back out by
-  775788f, so that the closing commit keeps the flow of its clean run
-  (`runs/clock_tree.rst`).
-- The clock targets (`signoff_names`, routed, slow): core_clk skew
-  1.167 ns against 0.3 ns (the SRAM clocks are meant to lead by 0.45 ns,
+- The clock targets (`signoff_release`, routed, slow): core_clk skew
+  1.113 ns against 0.3 ns (the SRAM clocks are meant to lead by 0.45 ns,
   which a target counting SRAM clock pins with the registers cannot
-  allow), insertion delay 2.981 ns against 2.5 ns, fabric skew 0.265 ns
-  against 0.2 ns, port skew 0.417 ns against the 0.4 ns asked for. The tree builder's own tree spreads its
-  leaves over about 0.65 ns, and the balance needs 1,362 padding buffers to
-  pull it in; buffer chains balanced at slow are not balanced at fast.
-- Delay cells: 1,850 against about 300 (`signoff_names`). The route stage adds 394 of them
-  with a 0.08 ns margin on placement estimates at endpoints that already
-  meet hold; the post-route stage, which reads the extraction, would serve
-  with less.
-- Utilization of the routed block, 54.63% (`signoff_names`), is outside the own window of
+  allow), insertion delay 2.951 ns against 2.5 ns, fabric skew 0.269 ns
+  against 0.2 ns. The tree builder's own tree spreads its leaves over about
+  0.65 ns, and buffer chains balanced at slow are not balanced at fast.
+- Delay cells: 1,811 against about 300. The route stage adds 345 of them
+  with a margin on placement estimates at endpoints that already meet
+  hold; the post-route stage, which reads the extraction, would serve with
+  less.
+- Utilization of the routed block, 54.62%, is outside the own window of
   52% +/- 2 points. The 256 write-data register copies, the padding
   buffers and the delay cells all add to it; the outline is fixed.
-- Sign-off runs the kit's main DRC decks only (`[decks] extra_rules =
-  false`, with its reason in `signoff/volume_assembler.toml`); the extra
-  decks have not been run on a layout of the planned tree.
+- The antenna-buffer step of the post-route stage did not run in the
+  closing build, since the diode rounds left no violation; it has not been
+  exercised on a routed block.
 
 Ring-down revision:
 
 - Specified in `doc/plan.rst` and `doc/interface.rst` (the `RING_DOWN`
   register, ID 0x56410101), modelled in `model/` with its own cases, and
   written as `eco/ring_down.patch`, which `make eco-rtl` applies to a copy
-  of `rtl/`. Its bench (`tb/ring_down_tb.sv`, `eco/design.json`,
-  `signoff/volume_assembler_eco.toml`) passes on the patched copy: radius
-  0 gives the base output bit for bit, radii 1, 16 and 31 match the model,
-  a radius-only commit is taken at the next rotation, and the field reads
-  back.
-- The ECO stage on the routed database (`flow/eco_ring_down.tcl`, `make
-  eco-ring-down`) synthesizes the patched RTL, copies the changed cones into
-  the routed block on spares and new cells, stitches the new flops into
-  existing clock leaves and scan chains, and reroutes the changed nets
-  only; `make check-eco-frozen` holds it to the frozen macros, grid and
-  clock drivers and to 1% of moved cells, and fails on a block with one
-  macro moved. Tried on the routed block of 8a02fcb, whose plane ring
-  still had one write-data copy (`runs/eco_ring_down.rst`): 234 cells
-  added, none of the base moved, 501 nets rerouted, and sign-off's
-  `equiv`, `frozen` and `routing` passed. It has not been run on a block of
-  today's RTL, the revision has not been signed off, and its hand-off views
-  have not been built. The base revision's views are in `handoff/base/`
-  (`runs/handoff.rst`).
+  of `rtl/`. Its bench (`tb/ring_down_tb.sv`, `eco/design.json`) meets the
+  mutant bars on its own, as a release run requires (`runs/mutants.rst`).
+- The ECO stage (`flow/eco_ring_down.tcl`, `make eco-ring-down-gds`) copies
+  the changed cones into the base's routed database on spares and new
+  cells, stitches the new flops into existing clock leaves and scan chains,
+  and reroutes the changed nets only. On the closing base it added 233
+  cells, moved or resized none of the base's, and rerouted 496 nets
+  (`runs/eco_ring_down.rst`).
 
 ## Building and testing
 
@@ -145,13 +155,14 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,mutants`, and the flow through placement with `signoff --early` and the floorplan check |
+| `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both revisions, and the flow through placement with `signoff --early` and the floorplan check |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make gds` | every stage on to the routed database and GDS, with two post-route repair rounds (`ECO_ROUNDS=1` for one) |
-| `make signoff` | every stage from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
+| `make signoff` | both revisions from a clean checkout: the base to GDS, the ring-down ECO on it, both sign-off runs and the project's own checks on each (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF per corner, and SDC |
 | `make eco-rtl` | the ring-down revision's RTL: `rtl/` with `eco/ring_down.patch` applied, in `build/eco/rtl/` |
-| `make eco-ring-down` | the ring-down ECO on the base revision's routed database, into `build/flow_eco/` |
+| `make eco-ring-down-gds` | the ring-down ECO on the base revision's routed database, into `build/flow_eco/` |
+| `make eco-handoff` | the ring-down revision's views, into `build/handoff_eco/` |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
 `build/` is not committed. Make it a link to a cache folder before a long
