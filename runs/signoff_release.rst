@@ -109,6 +109,22 @@ applicable in the clean clone, which has no locked copy beside it::
 The post-route stage read -0.181 ns setup and -0.442/-0.210 ns hold
 (slow/fast) before round 1 and +0.250 ns and +0.086/+0.030 ns after round 2.
 
+Release runs
+------------
+
+``signoff run CONFIG --release`` on both configurations, at the same time
+(``-j 7`` each), in the same clone checked out at 431ad84, which holds the
+recorded figures and changes no input of the flow::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The own-key rows ``targets`` and ``eco-targets`` of ``signoff/pending`` did
+not stop either release.
+
 Own checks
 ----------
 

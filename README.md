@@ -19,19 +19,26 @@ Routed layout of the base revision from the closing run `signoff_release`
 
 ## Release 1.0
 
-Both revisions are signed off. The closing run `signoff_release`
-(`runs/signoff_release.rst`) is `make signoff`'s sequence from a clean
-clone of commit f962692: the base built to GDS, the ring-down revision made
-from its routed database by the ECO stage, both judged by `signoff run` in
-both modes at slow, typical and fast, and the project's own checks run on
-each. Both whole runs ended in `SIGNOFF PASS` and wrote `runs/signoff.csv`
-(`--record`); the `--release` runs follow on the commit that holds those
-figures.
+Release 1.0 is commit 431ad84, tagged `v1.0`. Both revisions are signed
+off: `signoff run --release` on both configurations, from one clean clone
+checked out at 431ad84, ended in `SIGNOFF PASS`.
 
-| revision | sign-off | own checks |
+The build they judged is the closing run `signoff_release`
+(`runs/signoff_release.rst`), `make signoff`'s sequence in that clone: the
+base built to GDS, the ring-down revision made from its routed database by
+the ECO stage, and the project's own checks on each. The flow's inputs are
+those of f962692, which 431ad84 keeps. The clone's third build restarted at
+the post-route stage, whose script was the only input changed since its
+first build, and the sign-off runs with `--record` wrote
+`runs/signoff.csv`, which the release runs compared within 2%.
+
+| revision | `signoff run --release` at 431ad84 | own checks |
 |---|---|---|
-| base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 28 checks | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails (own clock and utilization targets, below) |
-| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 29 checks | `check-eco-frozen`, `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
+| base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 29 checks passed | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails (own clock and utilization targets, below) |
+| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 30 checks passed | `check-eco-frozen`, `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
+
+`lock` was not applicable in the clone, which has no locked copy beside it;
+CI runs it on every landing.
 
 Closed: every check of the `signoff` command on both revisions, the
 die-area goal, the ring-down ECO with its equivalence proof and frozen
