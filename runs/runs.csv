@@ -24,3 +24,4 @@ signoff_release_1,f9213d4,sign-off,0.342,,,0.030,0,0,868120,,clean clone of main
 signoff_release_2,882a109,sign-off,0.293,,,0.031,0,0,867860,54.60,SRAM outputs buffered and antenna buffers in the post-route stage; FAIL: SRAM input slew 0.611 ns at MACRO[7] A_DIN[16] after the second round's reroute; see runs/signoff_release.rst
 signoff_release,f962692,sign-off,0.248,,,0.030,0,0,869453,54.62,SRAM input drivers heavy from 0.4 ns; base SIGNOFF PASS (--record); own targets fail (clock skew 1.113 ns insertion 2.951 ns fabric skew 0.269 ns utilization 54.62%); 1811 delay cells; see runs/signoff_release.rst
 signoff_release_eco,f962692,ECO sign-off,0.248,,,0.030,0,0,872119,54.65,ring-down ECO on the base of signoff_release (233 cells added; 0 moved or resized); SIGNOFF PASS (--record); --release PASS on both revisions at 431ad84; own targets fail as on the base; see runs/eco_ring_down.rst
+extra_drc_release,f962692,extra DRC decks,,,,,,0,,,kit's extra-rule decks on the base GDS of signoff_release (signoff --only drc with extra_rules = true in a scratch copy); PASS in 8422 s; see runs/signoff_release.rst

@@ -152,7 +152,27 @@ insertion delay 2.952 ns, fabric_clk skew 0.273 ns. Both stand in
 Extra DRC decks
 ---------------
 
-The kit's extra-rule decks (``[decks] extra_rules = true`` in a scratch copy
-of the base configuration, ``signoff run --only drc``) were started on build
-3's GDS beside the sign-off runs; their result is recorded below once the
-run ends.
+The kit's extra-rule decks ran once on build 3's GDS, the closing layout of
+the base revision, with ``[decks] extra_rules = true`` in a scratch copy of
+the base configuration (``signoff run CONFIG --only drc -j 2``, beside the
+other runs)::
+
+    PASS  drc          3 of 3 items passed, 8422 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_256x16_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The configurations keep them out of the whole run, with the reason given
+there. They were not run on the ring-down revision's GDS.
+
+Repeatability
+-------------
+
+A second clean clone at 431ad84 ran ``make signoff SIGNOFF_FLAGS=--release``
+as one command, from synthesis. Its post-route stage read +0.031 ns setup
+at slow before round 1, against -0.181 ns in build 3, and +0.088 ns after
+round 2, against +0.250 ns, with 781 and 62 delay cells against 726 and
+104. The flow is therefore not repeatable from a clean start even on this
+machine at a fixed thread count, although the inputs of every stage are
+the same. That run had reached the base's final database, and not sign-off,
+when this record was committed, so the single ``make signoff`` command has
+not been seen to end.

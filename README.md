@@ -47,10 +47,16 @@ items, and the hand-off views of both revisions (`handoff/base/`,
 
 Open: the project's own clock targets and utilization window, listed in
 `signoff/pending` under `targets` and `eco-targets` with their figures, and
-the delay-cell count (1,811 against about 300). The kit's extra DRC decks
-have no result on the closing layout at this commit; sign-off runs the
-main decks. Sign-off does not check metal density, since the block has no
-metal fill.
+the delay-cell count (1,811 against about 300). The flow is not repeatable
+from a clean start: a second clean clone at the release commit read the
+post-route stage's setup 0.16 ns apart from the closing build with the
+same inputs, and its single `make signoff` command had not ended when
+this was committed (`runs/signoff_release.rst`, Repeatability). Sign-off
+does not check metal density, since the block has no metal fill.
+
+The kit's extra DRC decks, which sign-off leaves out above 10,000 cells,
+passed once on the base revision's closing layout (2 h 20 min); they were
+not run on the ring-down revision.
 
 To build both revisions and their views from a clean checkout:
 
