@@ -6,11 +6,14 @@ override export FLOW_DIR := $(abspath $(or $(FLOW_DIR),build/flow))
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 
+# Every stage runs at one pinned thread count, so that a rebuild repeats.
+# Seven lets two builds run side by side on a 15-core machine.
+THREADS := 7
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=8
+	WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(THREADS)
 ORFS_RESULTS := $(FLOW_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ORFS_REPORTS := $(FLOW_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-OPENROAD := openroad -threads 8 -no_init -exit
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
 export QT_QPA_PLATFORM := offscreen
 LOGS := $(FLOW_DIR)/logs
 # Post-route repair rounds: two by default, since the first round's reroute
@@ -51,12 +54,12 @@ $(FLOW_DIR)/2_2_scan.odb: $(FLOW_DIR)/2_1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_scan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_3_pdn.log
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/fence.tcl flow/rc.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl \
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/fence.tcl flow/rc.tcl flow/bank_select.tcl flow/pass_through.tcl flow/scan_chains.tcl flow/spares.tcl flow/order.tcl \
 		constraints/func.sdc
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/3_place.png' | $(OPENROAD) > $(LOGS)/3_place_image.log 2>&1
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clock_balance.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/order.tcl flow/clock_balance.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl
@@ -308,7 +311,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_FILES) flow/config.mk
 
 # The base layout, the base netlist and the patched netlist are read in
 # sessions of their own and compared in flow/eco_cone.py, which writes the
-# edits.
+# edits. Its hash seed is pinned so that no set is walked in a new order.
 ECO_LEFS := $(KLAYOUT_LEFS)
 ECO_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
 define eco_dump
@@ -321,17 +324,17 @@ $(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/1_synth.v $(ECO_BASE_NETLIST) $(ECO_BASE_DB
 	$(call eco_dump,$(ECO_DIR)/1_synth.v,patched)
 	$(call eco_dump,$(abspath $(ECO_BASE_NETLIST)),base)
 	$(call eco_dump,$(abspath $(ECO_BASE_DB)),layout)
-	python3 flow/eco_cone.py --patched $(ECO_DIR)/dump/patched.txt --base $(ECO_DIR)/dump/base.txt \
+	PYTHONHASHSEED=0 python3 flow/eco_cone.py --patched $(ECO_DIR)/dump/patched.txt --base $(ECO_DIR)/dump/base.txt \
 		--layout $(ECO_DIR)/dump/layout.txt --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 		--tcl $@.new --report $(ECO_DIR)/reports/eco_cone.rpt 2>&1 | tee $(ECO_LOGS)/eco_cone.log
 	mv $@.new $@
 
-$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_ring_down.tcl flow/grt_setup.tcl flow/rc.tcl
+$(ECO_DIR)/eco_route.odb: $(ECO_DIR)/eco_patch.tcl $(ECO_BASE_DB) flow/eco_ring_down.tcl flow/order.tcl flow/grt_setup.tcl flow/rc.tcl
 	ECO_DIR=$(ECO_DIR) ECO_BASE_DB=$(abspath $(ECO_BASE_DB)) $(ECO_OPENROAD) flow/eco_ring_down.tcl 2>&1 \
 		| tee $(ECO_LOGS)/eco_ring_down.log
 
 # Antenna rounds, each in a session of its own, then fill.
-$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_route.odb flow/eco_ring_down_finish.tcl
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/eco_route.odb flow/eco_ring_down_finish.tcl flow/order.tcl
 	rm -f $@.new $(ECO_LOGS)/eco_finish.log
 	for round in 1 2 3; do \
 		ECO_DIR=$(ECO_DIR) ECO_LAST_ROUND=$$([ $$round = 3 ] && echo 1 || echo 0) $(ECO_OPENROAD) \

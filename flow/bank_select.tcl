@@ -46,15 +46,15 @@ foreach macro [$block getInsts] {
                 }
             }
         }
-        set frontier [lsort -unique $next]
+        set frontier [sort_by_name $next]
     }
-    set capture_flops [lsort -unique $capture_flops]
+    set capture_flops [sort_by_name $capture_flops]
 
     # Buffers that the placer put between the gates were sized for the old
     # distances. They are removed, and repair buffers the new wires afresh.
     set buffers {}
     set gates {}
-    foreach inst [lsort -unique $merge_gates] {
+    foreach inst [sort_by_name $merge_gates] {
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
             lappend buffers [$inst getName]
         } else {

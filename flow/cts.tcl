@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/order.tcl
 read_db $::env(FLOW_DIR)/3_place.odb
 set_dont_use $::env(DONT_USE_CELLS)
 read_sdc constraints/func.sdc
@@ -148,9 +149,9 @@ proc capture_registers {macro} {
                 }
             }
         }
-        set frontier [lsort -unique $next]
+        set frontier [sort_by_name $next]
     }
-    return [lsort -unique $found]
+    return [sort_by_name $found]
 }
 
 # A leaf qualifies if buffers alone lead back to the SRAM's own clock net, so

@@ -666,7 +666,7 @@ def main():
     # SPARES
     # Spares are taken nearest first, each by a new cell of its own family
     # within reach; the others stay new cells.
-    spare_cells = [inst for inst in spare if not re.search(r"_(low|high)$", inst)]
+    spare_cells = [inst for inst in sorted(spare) if not re.search(r"_(low|high)$", inst)]
     pairs = []
     for record in new_cells.values():
         if record["position"] is None:

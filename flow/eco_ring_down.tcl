@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/order.tcl
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
 
@@ -138,10 +139,10 @@ proc drivers {nets} {
             }
         }
     }
-    return [lsort -unique $found]
+    return [sort_by_name $found]
 }
 set swept {}
-set suspects [drivers [lsort -unique $loosened]]
+set suspects [drivers [sort_by_name $loosened]]
 while {[llength $suspects]} {
     set next_nets {}
     foreach inst $suspects {
@@ -171,7 +172,7 @@ while {[llength $suspects]} {
             odb::dbNet_destroy $net
         }
     }
-    set suspects [drivers [lsort -unique $next_nets]]
+    set suspects [drivers [sort_by_name $next_nets]]
 }
 puts "ECO: [llength $swept] dead cells swept"
 set channel [open $reports/eco_swept.txt w]

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/order.tcl
 set eco_dir $::env(ECO_DIR)
 set reports $eco_dir/reports
 read_db $eco_dir/eco_route.odb
@@ -73,7 +74,7 @@ if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
         $inst setPlacementStatus PLACED
     }
     global_connect
-    foreach net [lsort -unique $nets] {
+    foreach net [sort_by_name $nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

@@ -38,14 +38,14 @@ foreach bterm [$block getBTerms] {
         }
         set nets $next
     }
-    foreach inst [lsort -unique $stage_buffers] {
+    foreach inst [sort_by_name $stage_buffers] {
         if {[string match pass_in_* $name]} {
             $inst setLocation [expr {[$core xMin] + $inset}] $y
         } else {
             $inst setLocation [expr {[$core xMax] - $inset - [[$inst getMaster] getWidth]}] $y
         }
     }
-    foreach inst [lsort -unique $stage_flops] {
+    foreach inst [sort_by_name $stage_flops] {
         if {[string match pass_in_* $name]} {
             $inst setLocation [expr {[$core xMin] + $inset}] $y
         } else {

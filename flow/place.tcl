@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/order.tcl
 read_db $::env(FLOW_DIR)/2_3_pdn.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set ::scan_pins_free 1

@@ -35,7 +35,7 @@ foreach macro [$block getInsts] {
     if {![llength $readers]} {
         error "no bank select found at [$macro getName]"
     }
-    lappend sites [list [centroid [lsort -unique $readers]] 1 {core_clk core_clk}]
+    lappend sites [list [centroid [sort_by_name $readers]] 1 {core_clk core_clk}]
 }
 
 set register_file {}
