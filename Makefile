@@ -114,7 +114,7 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 
 # SIGN-OFF
 # Both revisions are rebuilt from the sources, the base to GDS and the
-# ring-down revision as an ECO on it, then judged. The project's own checks
+# ring-down revision as an ECO on it, with their hand-off views, then judged. The project's own checks
 # run even after a failed judgement, and a missing one fails.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CHECKS := check-floorplan scan-sim xcheck targets
@@ -122,10 +122,12 @@ ECO_CHECKS := check-eco-frozen eco-scan-sim eco-xcheck eco-targets
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(FLOW_DIR) $(ECO_DIR) build/eco
+	rm -rf $(FLOW_DIR) $(ECO_DIR) build/eco $(HANDOFF_DIR) $(ECO_HANDOFF_DIR)
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory eco-rtl
 	$(MAKE) --no-print-directory eco-ring-down-gds
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory eco-handoff
 	$(MAKE) --no-print-directory signoff-judge
 
 signoff-judge:
@@ -302,12 +304,16 @@ eco-ring-down-gds: $(ECO_DIR)/6_final.gds
 $(ECO_FILES):
 	@echo "$@ is missing: run make eco-rtl, or give ECO_SOURCE"; exit 1
 
+# Source attributes name the patched copy by its real path, which follows
+# wherever build/ points. They are cut back to eco/rtl so that the netlist
+# is the same in every checkout.
 $(ECO_DIR)/1_synth.v: $(ECO_FILES) flow/config.mk
 	mkdir -p $(ECO_LOGS) $(ECO_DIR)/reports
 	$(ECO_ORFS) do-yosys-canonicalize
 	$(ECO_ORFS) do-yosys
 	cp $(ECO_DIR)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/synth_stat.txt $(ECO_DIR)/reports/synth_stat.txt
-	cp $(ECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+	sed -E 's#src = "[^"|]*/eco/rtl/#src = "eco/rtl/#g; s#\|[^"|]*/eco/rtl/#|eco/rtl/#g' \
+		$(ECO_DIR)/orfs/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v > $@
 
 # The base layout, the base netlist and the patched netlist are read in
 # sessions of their own and compared in flow/eco_cone.py, which writes the

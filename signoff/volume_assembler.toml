@@ -49,6 +49,16 @@ from = ["u_register_file.status_transfer"]
 to = ["u_register_file.status"]
 reason = "Held status snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
 
+# Committed hand-off views against the ones that make signoff has just
+# written from this build
+[[rebuilt]]
+committed = "handoff/base/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/base/*.lib"
+built = "build/handoff/*.lib"
+
 [decks]
 # The kit's extra-rule decks took 2 h 24 min on this 7.5 mm2 die and
 # reported no marker on the first routed layout (runs/signoff_first.rst); a

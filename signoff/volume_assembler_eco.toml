@@ -62,6 +62,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan enables and chains are connected in the layout flow, and functional mode holds the shift enable low."
 
+# Committed hand-off views against the ones that make signoff has just
+# written from this build
+[[rebuilt]]
+committed = "handoff/ring_down/*.lef"
+built = "build/handoff_eco/*.lef"
+
+[[rebuilt]]
+committed = "handoff/ring_down/*.lib"
+built = "build/handoff_eco/*.lib"
+
 [decks]
 # The kit's extra-rule decks took 2 h 24 min on this 7.5 mm2 die and
 # reported no marker on the first routed layout (runs/signoff_first.rst); a
