@@ -228,8 +228,8 @@ xcheck-selftest:
 	echo "xcheck-selftest: PASS, the unreset voxel_tlast is found"
 
 # A core cut to aspect ratio 1.9, a stage 1 pass-through register in the
-# middle of the die and a register clocked through four delay cells must
-# each fail.
+# middle of the die, a register clocked through four delay cells and plane
+# macro 9 clocked behind the same delay cells must each fail.
 targets-selftest:
 	mkdir -p $(CHECKS_DIR)/selftest
 	SELFTEST_SOURCE="$(CHECKS_DB)" SELFTEST_DB=$(CHECKS_DIR)/selftest/targets_bad.odb \
@@ -238,11 +238,12 @@ targets-selftest:
 	if scripts/targets.sh $(CHECKS_DIR)/selftest/targets_bad.odb $(CHECKS_DIR)/selftest/targets \
 		> $(CHECKS_DIR)/selftest/targets.log 2>&1; then \
 		echo "targets-selftest: FAIL, the bad database passed"; exit 1; fi
-	for expected in 'FAIL: core aspect ratio 1.900' 'farthest at .* (pass_in_data\[0\])' 'FAIL: skew of core_clk'; do \
+	for expected in 'FAIL: core aspect ratio 1.900' 'farthest at .* (pass_in_data\[0\])' 'FAIL: skew of core_clk' \
+		'FAIL: SRAM u_plane_ring\.MACRO\[9\]\..* leads its capture registers by'; do \
 		grep -q "$$expected" $(CHECKS_DIR)/selftest/targets.log \
 			|| { echo "targets-selftest: FAIL, no line matching '$$expected'"; exit 1; }; \
 	done
-	echo "targets-selftest: PASS, aspect ratio, pass-through and skew failures found"
+	echo "targets-selftest: PASS, aspect ratio, pass-through, skew and SRAM lead failures found"
 
 # HAND-OFF
 # Liberty and parasitics are written in one session per corner.
@@ -394,8 +395,11 @@ eco-scan-sim:
 eco-xcheck:
 	scripts/xcheck.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_xcheck 56410101
 
+# Release 1.0's area and power of the ring-down revision (signoff_release)
 eco-targets: $(ECO_DIR)/6_final.slow.spef
 	TARGETS_SPEF_SLOW=$(ECO_DIR)/6_final.slow.spef TARGETS_SPEF_TYP=$(ECO_DIR)/6_final.spef \
+		TARGETS_REPORT=build/signoff/volume_assembler_eco/report.json \
+		TARGETS_RELEASE_AREA=872119 TARGETS_RELEASE_POWER=99.01 \
 		scripts/targets.sh $(ECO_DIR)/6_final.odb $(CHECKS_DIR)/eco_targets
 
 # The base against itself must pass, and against a copy with one plane macro

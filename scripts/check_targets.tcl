@@ -144,13 +144,11 @@ foreach clock {core_clk fabric_clk} {
     }
 }
 
-# Skew is the spread of the rising clock arrival over the registers and
-# SRAM clock pins, and insertion delay its latest value, at the slow corner.
-# Clock-pin slew is read at the typical corner, where sign-off limits it to
-# 150 ps, against 135 ps. The derates stay out, since they widen every
-# arrival window and are counted in the timing sign-off. A routed block is
-# read with its extracted parasitics of that corner (TARGETS_SPEF), a placed
-# one with placement estimates.
+# Arrivals are read at the slow corner and clock-pin slew at typical, where
+# sign-off limits it to 150 ps, against 135 ps. The derates stay out, since
+# they widen every arrival window and are counted in the timing sign-off. A
+# routed block is read with its extracted parasitics of that corner
+# (TARGETS_SPEF), a placed one with placement estimates.
 set routed [regexp {(5_\w+|6_final)\.odb$} $database]
 if {[llength $measured]} {
     read_sdc constraints/func.sdc
@@ -174,9 +172,107 @@ if {[llength $measured]} {
 set skew_limits {core_clk 0.3 fabric_clk 0.2}
 set insertion_limits {core_clk 2.5}
 set clock_slew_limit 0.135
+set lead_target 0.45
+set lead_tolerance 0.1
+set port_skew_limit 0.4
+
+# Clock gates are counted under the clock that reaches their CLK pin.
+set gate_pins {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] && [llength $measured]} {
+        fail "clock gate [get_full_name $cell] has no clock at its CLK pin"
+    }
+    foreach clock $clocks {
+        dict lappend gate_pins [get_property $clock name] $pin
+    }
+}
+
+proc span {values} {
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# A database name without the escapes of its brackets
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+# PORT REGISTERS
+# Registers on a path from an input port that is timed against a clock, or
+# on a path to an output port, as sign-off's port skew counts them. An input
+# without a clocked arrival (core_rst_n, bounded by a maximum delay alone)
+# is left out.
+set port_registers {}
+if {$corner eq "slow" && [llength $measured]} {
+    set port_pins {}
+    foreach port [all_inputs -no_clocks] {
+        set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+        if {$path eq "" || [get_property $path startpoint_clock] eq "NULL"} {
+            continue
+        }
+        lappend port_pins {*}[get_fanout -from $port -endpoints_only -flat -trace_arcs timing]
+    }
+    lappend port_pins {*}[get_fanin -to [all_outputs] -startpoints_only -flat -trace_arcs timing]
+    foreach pin $port_pins {
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin ne "NULL"} {
+            dict set port_registers [[$db_pin getInst] getName] 1
+        }
+    }
+}
+
+# SRAM CAPTURE REGISTERS
+# The flops whose D pin an SRAM's outputs reach through at most five
+# combinational gates, by the rule the clock stage places the SRAM clocks
+# with.
+proc capture_registers {macro} {
+    set found {}
+    set frontier {}
+    foreach pin [$macro getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            lappend frontier [$pin getNet]
+        }
+    }
+    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || $inst eq $macro || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        dict set found [$inst getName] 1
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier [lsort -unique $next]
+    }
+    return [dict keys $found]
+}
+
+# CLOCK TARGETS
+# Skew is the spread of the rising arrival over the registers and clock
+# gates, and insertion delay the latest register arrival. The SRAM clocks
+# stay out of the skew, since they lead their capture registers on purpose;
+# each lead is held to its own window instead.
+set leads_measured {}
 foreach clock {core_clk fabric_clk} {
     if {$clock ni $measured} {
-        puts "Clock $clock: no tree in $database, skew and insertion delay are measured from 4_cts on"
+        puts "Clock $clock: no tree in $database, the clock targets are measured from 4_cts on"
         continue
     }
     set register_arrivals {}
@@ -185,49 +281,233 @@ foreach clock {core_clk fabric_clk} {
     foreach pin [get_pins [all_registers -clock $clock -clock_pins -edge_triggered]] {
         set arrival [get_property $pin arrival_max_rise]
         lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
         if {![string is double -strict $arrival]} {
             fail "register clock pin [get_full_name $pin] has no arrival on $clock"
-        } elseif {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend macro_arrivals $arrival
+        } elseif {[[$inst getMaster] isBlock]} {
+            dict set macro_arrivals [$inst getName] $arrival
         } else {
-            lappend register_arrivals $arrival
+            dict set register_arrivals [$inst getName] $arrival
         }
     }
-    if {![llength $register_arrivals]} {
+    set gate_arrivals {}
+    foreach pin [expr {[dict exists $gate_pins $clock] ? [dict get $gate_pins $clock] : {}}] {
+        set arrival [get_property $pin arrival_max_rise]
+        lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+        if {![string is double -strict $arrival]} {
+            fail "clock gate pin [get_full_name $pin] has no arrival on $clock"
+        } else {
+            lappend gate_arrivals $arrival
+        }
+    }
+    if {![dict size $register_arrivals]} {
         fail "no registers found on $clock"
         continue
     }
+
+    # Slew
     if {$corner eq "typ"} {
         lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew pin
-        puts [format "Clock %s: clock-pin slew up to %.3f ns at typical (%s)" $clock $slew $pin]
+        puts [format "Clock %s: clock-pin slew up to %.3f ns at typical over %d pins (%s)" $clock $slew [llength $slews] $pin]
         if {$slew > $clock_slew_limit} {
             fail [format "clock-pin slew of %s reaches %.3f ns at typical, the target is %.3f ns" $clock $slew $clock_slew_limit]
         }
         continue
     }
-    set all_arrivals [concat $register_arrivals $macro_arrivals]
-    set earliest [tcl::mathfunc::min {*}$all_arrivals]
-    set latest [tcl::mathfunc::max {*}$all_arrivals]
+
+    # Skew and insertion delay
+    set registers [dict values $register_arrivals]
+    lassign [span [concat $registers $gate_arrivals]] earliest latest
     set skew [expr {$latest - $earliest}]
-    set line [format "Clock %s: %d registers at %.3f to %.3f ns" $clock [llength $register_arrivals] \
-        [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
-    if {[llength $macro_arrivals]} {
-        append line [format ", %d macros at %.3f to %.3f ns" [llength $macro_arrivals] \
-            [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+    set insertion [tcl::mathfunc::max {*}$registers]
+    set line [format "Clock %s: %d registers at %.3f to %.3f ns" $clock [llength $registers] {*}[span $registers]]
+    if {[llength $gate_arrivals]} {
+        append line [format ", %d clock gates at %.3f to %.3f ns" [llength $gate_arrivals] {*}[span $gate_arrivals]]
     }
-    append line [format ", skew %.3f ns, insertion delay %.3f ns" $skew $latest]
+    if {[dict size $macro_arrivals]} {
+        append line [format ", %d SRAMs at %.3f to %.3f ns" [dict size $macro_arrivals] {*}[span [dict values $macro_arrivals]]]
+    }
+    append line [format ", skew %.3f ns, insertion delay %.3f ns" $skew $insertion]
     puts $line
     if {$skew > [dict get $skew_limits $clock]} {
-        fail [format "skew of %s is %.3f ns, the target is %.1f ns" $clock $skew [dict get $skew_limits $clock]]
+        fail [format "skew of %s over registers and clock gates is %.3f ns, the target is %.1f ns" $clock $skew [dict get $skew_limits $clock]]
     }
-    if {[dict exists $insertion_limits $clock] && $latest > [dict get $insertion_limits $clock]} {
-        fail [format "insertion delay of %s is %.3f ns, the target is %.1f ns" $clock $latest [dict get $insertion_limits $clock]]
+    if {[dict exists $insertion_limits $clock] && $insertion > [dict get $insertion_limits $clock]} {
+        fail [format "insertion delay of %s is %.3f ns, the target is %.1f ns" $clock $insertion [dict get $insertion_limits $clock]]
+    }
+
+    # SRAM leads
+    foreach name [lsort -dictionary [dict keys $macro_arrivals]] {
+        dict set leads_measured $name 1
+        set macro [$block findInst $name]
+        set label [plain $name]
+        set captured {}
+        set foreign {}
+        foreach register [capture_registers $macro] {
+            if {[dict exists $register_arrivals $register]} {
+                lappend captured [dict get $register_arrivals $register]
+            } else {
+                lappend foreign $register
+            }
+        }
+        if {[llength $foreign]} {
+            fail "SRAM $label has [llength $foreign] capture registers off $clock, such as [plain [lindex $foreign 0]]"
+        }
+        if {![llength $captured]} {
+            fail "SRAM $label: no capture register on $clock within five gates of its read data, the lead is not measured"
+            continue
+        }
+        set clock_arrival [dict get $macro_arrivals $name]
+        set lead [expr {[mean $captured] - $clock_arrival}]
+        puts [format "SRAM %s: A_CLK at %.3f ns, %d capture registers at %.3f ns on average, lead %.3f ns" \
+            $label $clock_arrival [llength $captured] [mean $captured] $lead]
+        if {abs($lead - $lead_target) > $lead_tolerance} {
+            fail [format "SRAM %s leads its capture registers by %.3f ns, the target is %.2f +/- %.2f ns" \
+                $label $lead $lead_target $lead_tolerance]
+        }
+    }
+
+    # Port registers
+    # The mean is taken over the registers alone, as sign-off's port budgets
+    # take it.
+    set center [mean $registers]
+    set over {}
+    set farthest {-1.0 0.0 none}
+    set count 0
+    foreach name [lsort -dictionary [dict keys $register_arrivals]] {
+        if {![dict exists $port_registers $name]} {
+            continue
+        }
+        incr count
+        set arrival [dict get $register_arrivals $name]
+        set off [expr {abs($arrival - $center)}]
+        if {$off > [lindex $farthest 0]} {
+            set farthest [list $off $arrival [plain $name]]
+        }
+        if {$off > $port_skew_limit} {
+            lappend over $name
+        }
+    }
+    if {!$count} {
+        fail "no port registers found on $clock"
+        continue
+    }
+    puts [format "Port registers of %s: %d, mean clock arrival %.3f ns, the farthest %.3f ns off at %.3f ns (%s)" \
+        $clock $count $center {*}$farthest]
+    if {[llength $over]} {
+        fail [format "%d of %d port registers of %s lie more than %.1f ns from the mean arrival, the farthest %.3f ns off (%s)" \
+            [llength $over] $count $clock $port_skew_limit [lindex $farthest 0] [lindex $farthest 2]]
+    }
+}
+
+# An SRAM that no measured clock reaches would otherwise go unchecked.
+if {$corner eq "slow" && [llength $measured]} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && ![dict exists $leads_measured [$inst getName]]} {
+            fail "SRAM [plain [$inst getName]]: no clock arrives at A_CLK, the lead is not measured"
+        }
+    }
+}
+
+# PADDING CHAINS
+# A chain is a run of buffers and delay cells in a clock tree, each the one
+# load of the one before. Antenna diodes are not counted as loads.
+if {$corner eq "slow"} {
+    set chain_cells {^sg13g2_(buf_|dlygate)}
+    set next_cell {}
+    set fed {}
+    set walked {}
+    foreach clock $measured {
+        set queue [list [[$block findBTerm $clock] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[dict exists $walked [$net getName]]} {
+                continue
+            }
+            dict set walked [$net getName] 1
+            set driver "NULL"
+            set loads {}
+            foreach pin [$net getITerms] {
+                set inst [$pin getInst]
+                if {[$pin isOutputSignal]} {
+                    set driver $inst
+                } elseif {[$pin isInputSignal] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+                    lappend loads $pin
+                }
+            }
+            foreach pin $loads {
+                set inst [$pin getInst]
+                set chainable [regexp $chain_cells [[$inst getMaster] getName]]
+                # A repeater drives wire to its one load, and padding stands
+                # beside its driver, so only a load within 50 um extends a chain.
+                set beside 0
+                if {$driver ne "NULL"} {
+                    lassign [$driver getLocation] driver_x driver_y
+                    lassign [$inst getLocation] load_x load_y
+                    set beside [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y) < 50 * $::dbu}]
+                }
+                if {$chainable && $beside && [llength $loads] == 1 && [regexp $chain_cells [[$driver getMaster] getName]]} {
+                    dict set next_cell [$driver getName] [$inst getName]
+                    dict set fed [$inst getName] 1
+                }
+                if {$chainable || ([$inst findITerm GCLK] ne "NULL" && [[$pin getMTerm] getName] eq "CLK")} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend queue [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    set chains 0
+    set chained 0
+    set lengths {}
+    set longest {0 none}
+    foreach head [lsort -dictionary [dict keys $next_cell]] {
+        if {[dict exists $fed $head]} {
+            continue
+        }
+        set length 1
+        set cell $head
+        while {[dict exists $next_cell $cell]} {
+            set cell [dict get $next_cell $cell]
+            incr length
+        }
+        incr chains
+        incr chained $length
+        dict incr lengths $length
+        if {$length > [lindex $longest 0]} {
+            set longest [list $length $head]
+        }
+    }
+    set line "Padding chains: $chains runs of two or more clock buffers or delay cells"
+    if {$chains} {
+        set histogram [lmap {length count} [lsort -integer -stride 2 -index 0 $lengths] {format "%d of %d" $count $length}]
+        append line ", $chained cells ([join $histogram {, }] cells), the longest from [lindex $longest 1]"
+    }
+    puts $line
+    if {$chains} {
+        fail "$chains padding chains in the clock trees, the target is none"
+    }
+
+    # DELAY CELLS
+    set delay_limit 300
+    set delay_cells 0
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            incr delay_cells
+        }
+    }
+    puts "Delay cells: $delay_cells"
+    if {$delay_cells > $delay_limit} {
+        fail "$delay_cells delay cells in the block, the target is at most $delay_limit"
     }
 }
 
 # RESULT
 if {[llength $failures]} {
-    puts "check_targets: [llength $failures] failures in $database"
+    puts "check_targets: [llength $failures] failures in $database at the $corner corner"
     exit 1
 }
-puts "check_targets: $database meets the pass-through and clock targets"
+puts "check_targets: $database meets the pass-through and clock targets at the $corner corner"

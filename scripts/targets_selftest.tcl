@@ -61,4 +61,21 @@ $clock_pin disconnect
 $clock_pin connect $net
 puts "[$register getName] clocked through four delay cells"
 
+# SRAM LEAD
+# Plane macro 9 is clocked from the end of the same delay cells, well after
+# its capture registers.
+set macro "NULL"
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp {^u_plane_ring\.MACRO\\?\[9\\?\]\.} [$inst getName]]} {
+        set macro $inst
+    }
+}
+if {$macro eq "NULL"} {
+    error "no plane macro 9 found"
+}
+set macro_clock [$macro findITerm A_CLK]
+$macro_clock disconnect
+$macro_clock connect $net
+puts "A_CLK of [$macro getName] moved onto [$net getName]"
+
 write_db $::env(SELFTEST_DB)
