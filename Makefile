@@ -59,7 +59,7 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_3_pdn.odb flow/place.tcl flow/fence.tcl f
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/3_place.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/3_place.png' | $(OPENROAD) > $(LOGS)/3_place_image.log 2>&1
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/order.tcl flow/clock_balance.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/order.tcl flow/clock_tree.tcl flow/rc.tcl flow/reset_release.tcl constraints/func.sdc
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/4_cts.odb flow/route.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl

@@ -181,3 +181,112 @@ it. Bench runs are named by their ``+test=`` argument.
        1,030 and 1,130 match ``slice_ba.hex`` and ``slice_ab.hex``. Bench
        ``sequence`` commits pitch 50 during the pair (100, 200) and checks the
        positions 120, 180 and 240
+
+Clock tree plan
+---------------
+
+The clock tree of the plan was reviewed before it is built, with stage
+delays taken from the slow, typical and fast Liberty tables and the wire
+model of the plan (2.49 ohm and 0.145 fF a micron).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The recomputed arrivals agree with the plan's table to 0.04 ns, and
+       the latest register (a gated leaf of 6 registers in channel A, on a
+       cluster 250 um from its tap) arrives at 2.63 ns at slow. A
+       drift-estimator cluster one pitch (463 um) from its tap gives
+       2.68 ns, and a leaf filled to 8 by the ECO 2.67 ns. The plan itself
+       puts insertion 0.09 ns over the 2.5 ns target and leaves it there.
+     - serious
+     - Route the trunk nets from the root to the third split with a
+       double-width rule. With half the resistance and 1.2 to 1.3 times the
+       capacitance the latest register arrives at 2.34 to 2.41 ns. The plan
+       must state the rule and the new arrivals.
+     - ``make targets`` (core_clk insertion delay at slow)
+   * - C2
+     - Skew is taken over registers and gate pins at slow. The earliest
+       gate pin stands on a cluster beside its tap in channel B (2.33 ns) and
+       the latest register is the case of C1 (2.63 ns), so the skew is 0.30 ns
+       with nothing left for placement. Clusters one pitch from their tap
+       give 0.35 ns, and leaves of 8 after the ECO 0.34 to 0.39 ns. The
+       plan's 0.26 ns leaves out the channel offset (0.02 ns), the spread of
+       the tap-to-cluster wire and the leaf load.
+     - serious
+     - Take skew over register clock pins, and leave the gate's lead of one
+       stage to the clock-gating setup check of the timing sign-off. The
+       figure in ``make targets`` must then drop the gate pins. Over
+       registers alone the same cases read 0.18 to 0.27 ns.
+     - ``make targets`` (core_clk skew at slow)
+   * - C3
+     - The SRAM clock lead, taken at each capture register, spans 0.35 to
+       0.49 ns at slow over leaf loads of 1 to 6 registers and tap-to-cluster
+       wire of 0 to 250 um, and reaches 0.55 ns for a profile macro whose
+       capture registers hang on clusters one pitch (463 um) from their tap.
+       Both ends of the 0.45 +/- 0.1 ns window are reached within 4 ps,
+       where the plan gives 0.44 to 0.48 ns.
+     - minor
+     - None, because the lead is judged as the mean over each macro's
+       capture registers, which stays near 0.45 ns when they are spread as
+       planned. The flow must watch the two profile macros, whose mean moves
+       toward 0.55 ns when their clusters reach distant taps.
+     - ``make targets`` (SRAM clock lead at slow)
+   * - C4
+     - The plan's slew figure holds for 6 registers (0.111 ns at typical
+       behind either leaf cell with 50 um). A leaf that the ECO fills to 8
+       reads 0.135 ns with 50 um of wire and 0.146 ns with 70 um, over the
+       0.135 ns target.
+     - moderate
+     - The ECO adds at most one flop to a leaf of 6 (7 registers and 60 um
+       give 0.129 ns). Its 12 new core_clk flops and 11 new fabric_clk flops
+       fit on that rule.
+     - ``make targets`` on the ECO's routed block (clock-pin slew at
+       typical)
+   * - C5
+     - The fabric domain has clock gates (origin, pitch, committed,
+       configuration transfer and status capture). Counted with the
+       registers, each gate pin leads the registers behind it by the gate's
+       stage, 0.26 ns at slow for 6 registers and 50 um (0.16 ns for one),
+       so fabric skew is at least 0.26 ns against 0.2 ns however the tree
+       is placed.
+     - serious
+     - As for C2. Over register clock pins the fabric tree, one tap in the
+       register file, reads 0.14 to 0.16 ns.
+     - ``make targets`` (fabric_clk skew at slow)
+   * - C6
+     - SRAM input hold is worst at slow, not at fast. A 1024x64 macro holds
+       ``A_DIN`` 1.01 to 1.04 ns after ``A_CLK`` at slow, against a lead of
+       0.35 to 0.49 ns and a clock-to-output of 0.33 to 0.36 ns, so a
+       write-data flop beside its macro is 0.16 to 0.36 ns short. At fast it
+       is 0.01 to 0.13 ns short (hold 0.37 to 0.40 ns, lead 0.14 to
+       0.21 ns, clock-to-output 0.14 to 0.15 ns). The plan names only the
+       address and enable pins at fast.
+     - moderate
+     - State the slow figure. One sg13g2_dlygate4sd3_1 (0.60 ns at slow,
+       0.27 ns at fast) per write-data pin covers both corners, about 800
+       cells (12 x 64 and 2 x 16 pins) and 13,100 um2, which the area
+       estimate of C7 must carry.
+     - sign-off ``timing`` (hold at slow on ``A_DIN``)
+   * - C7
+     - Halving gives leaves of 6 or fewer, not of 6. The examples in
+       the plan (a window gate of 85 leaves, write gates of 22) come to 4.7
+       registers a leaf, so the 3,681 gated registers need about 780 gates
+       (at least 691), not 650. The new tree then holds about 710 gate
+       copies, 460 sg13g2_buf_1, 155 sg13g2_buf_8 and 115 sg13g2_buf_16
+       (about 34,100 um2), against at least 965 buf_8 leaves (22,800 um2) in
+       the builder's tree. The unpadded block read 829,565 um2 (54.09%), so
+       the new tree lands near 840,900 um2, or 54.24%, over the 54% bound.
+     - moderate
+     - Cut each register set into ceil(N / 6) leaves instead of by halving
+       (at most about 690 gates), and carry the tree and its delay cells in
+       the utilization estimate. The block must then still shed about
+       15,000 um2, some 900 of the 1,658 delay cells of the unpadded run,
+       to come within 54%.
+     - ``make targets`` (routed utilization)

@@ -432,9 +432,188 @@ long edge. Metal1 to Metal4 are blocked over them.
   Metal4 supply pins. ``VDDARRAY!`` joins ``VDD``. Block supply pins are on
   TopMetal1. Signals stay on Metal1 to Metal5, and TopMetal2 is left to the
   top level. The static drop limit of 3% per rail is the block's share.
-- Clock. One tree per clock from the south spine. Macro clock pins are on the
-  register tree and balanced with it, because a macro clocked late eats the
-  bank-select budget.
+- Clock. One tree per clock from a root buffer beside its south pin. The
+  core clock's trunk runs up the spine and branches into a balanced binary
+  tree in each channel, out to 64 taps at equal depth. Every register is one
+  clock gate or one leaf buffer below a cluster buffer on a tap. Macro clock
+  pins hang on the tree one level above the taps, so that they lead their
+  capture flops by a planned margin (below).
+
+Clock tree
+~~~~~~~~~~
+
+Every register of a clock sees the same stages from its port: the root, the
+trunk and channel tree down to a tap, a cluster buffer near its registers,
+and a leaf driver beside them. The leaf driver of a gated register is its
+clock gate, and that of an ungated register is a buffer, so gated and
+ungated registers pass the same number of stages and the same cells up to
+the last one. The tree is built by the flow's own clock stage, which places
+every buffer and connects every pin (``flow/cts.tcl``). No balancing or
+padding follows it.
+
+Skew is taken over register clock pins and clock-gate pins together. A gate
+therefore stands exactly one stage above its registers, and drives them
+itself. A gate pin arrives one leaf stage before the registers behind it,
+which sets the skew floor of the tree.
+
+The delays below are the Liberty tables of the slow and fast corners, with
+the flow's clock wire model (2.49 ohm and 0.145 fF a micron, capacitance
+scaled by 1.12 at slow and 0.88 at fast) and the input slew of each stage
+carried down the tree. Arrival is at the loads of each level, from the
+clock port, for channel A (channel B is 15 ps earlier).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - place
+     - wire to each load (um)
+     - arrival, slow (ns)
+     - arrival, fast (ns)
+   * - root
+     - sg13g2_buf_16
+     - beside the clock pin
+     - 554
+     - 0.22
+     - 0.14
+   * - spine repeater
+     - sg13g2_buf_16
+     - spine, halfway up
+     - 554
+     - 0.51
+     - 0.32
+   * - spine
+     - sg13g2_buf_16
+     - spine, midway between the channel centres
+     - 455
+     - 0.79
+     - 0.48
+   * - channel
+     - sg13g2_buf_16
+     - spine, channel centre
+     - 854
+     - 1.22
+     - 0.74
+   * - first split
+     - sg13g2_buf_16
+     - channel centre +/- 854.5 um
+     - 427
+     - 1.56
+     - 0.93
+   * - second split
+     - sg13g2_buf_16
+     - previous +/- 427.3 um
+     - 214
+     - 1.76
+     - 1.03
+   * - third split
+     - sg13g2_buf_16
+     - previous +/- 213.6 um
+     - 107 + 161 (A), 107 + 126 (B)
+     - 1.97
+     - 1.13
+   * - tap
+     - sg13g2_buf_16
+     - tap point
+     - up to 250, at most 8 loads
+     - 2.17
+     - 1.22
+   * - cluster
+     - sg13g2_buf_8
+     - centroid of its leaf drivers
+     - up to 60, at most 8 loads
+     - 2.35
+     - 1.29
+   * - leaf
+     - sg13g2_slgcp_1 or sg13g2_buf_1
+     - beside its registers
+     - about 50 over at most 6 registers
+     - 2.59 (gated), 2.55
+     - 1.39 (gated), 1.37
+
+Taps and pitch:
+
+- The core's width (3,418.08 um) is cut into 16 columns of 213.6 um, with a
+  tap at the middle of each, so the three splits halve the channel three
+  times and the last one drives an H of four taps.
+- Each channel has two tap rows, a quarter of its height either side of
+  its centre: y = 492.1 and 743.4 um in channel B (366.5 to 869.0 um), and
+  y = 1,366.1 and 1,687.4 um in channel A (1,205.5 to 1,848.0 um).
+- That gives 64 taps with at most 8 cluster buffers each, for about 1,400
+  leaves of core_clk. A cluster buffer joins the nearest tap with room,
+  nearest pairs first. Where the drift estimator packs about 2,000
+  registers into 0.2 mm2, its clusters reach taps more than one pitch
+  away.
+
+Clusters and leaves:
+
+- A leaf holds at most 6 registers, so that the ring-down ECO can add two
+  flops to any leaf under the kit's fanout limit of 8. Leaves are cut from
+  each gate's registers, and from the ungated registers of a clock, by
+  halving the set along its wider side until every part fits.
+- A leaf spans at most 100 um (half-perimeter). Its driver is a one-strength
+  cell, which slows by about 0.07 ns for each 100 um of wire at slow, so a
+  part that is too wide is cut again at its largest gap, and an outlying
+  register gets a leaf of its own.
+- A clock gate with more registers than one leaf is split in the flow: each
+  further leaf gets a copy of the gate (sg13g2_slgcp_1) on the same CLK,
+  GATE and SCE nets. Gates have 30 to 510 registers, so the 76 gates of the
+  netlist become about 900 (907 in run ``plan3``). The copies of one gate
+  share its enable and scan enable nets, which are buffered before setup
+  repair.
+- Up to 8 leaf drivers, gated and ungated alike, share a cluster buffer, and
+  a cluster spans at most 300 um.
+- A spare flop (``spare_*_flop_*``) never forms a leaf on its own, so that it
+  is timed like the registers it may replace.
+
+The ungated leaf buffer is sg13g2_buf_1, the cell nearest the gate at the
+same load. With 80 ps of input slew and 0.02 pF of load the gate takes
+0.233 ns at slow and 0.109 ns at fast, and sg13g2_buf_1 0.194 ns and
+0.092 ns. Both rise by about 4.4 ns a picofarad of load, so gated registers
+stay 40 ps behind ungated ones at slow and 17 ps at fast, whatever the size
+of the leaf. At typical, 6 registers and 50 um of wire give a clock-pin slew
+of 0.11 ns behind either cell, and a full leaf of 100 um comes to the
+0.135 ns target.
+
+Fast and slow corners track because every register path has the same cell
+at every level and, down to the tap, the same wire. What does not track is
+the wire from a tap to its cluster buffers (up to 0.03 ns at slow, about
+0.8 times that at fast, against 0.45 times for a cell) and the gate against
+its buffer.
+
+SRAM clocks:
+
+- Each SRAM's clock pin is driven by an sg13g2_buf_16 of its own. It hangs
+  on the net one level above the leaf of the channel tree, the third split
+  that feeds the tap serving most of the SRAM's capture registers, and
+  stands beside the tap of that net nearest the clock pin. A split net then
+  has at most 4 taps and 4 SRAM buffers.
+- The registers arrive 0.62 ns after that net at slow (tap 0.20, cluster
+  0.18, leaf 0.22 to 0.24 ns), and ``A_CLK`` 0.15 ns after it (the buffer
+  and up to 200 um of wire to a 3.8 fF pin). The lead is 0.44 to 0.48 ns at
+  slow, inside 0.45 +/- 0.1 ns, and 0.17 to 0.19 ns at fast.
+- The macros hold their inputs 0.33 to 0.39 ns after ``A_CLK`` at fast, and a
+  flop's clock-to-output is 0.14 to 0.17 ns there, so address and enable
+  pins whose flops stand beside the macro remain about 0.05 to 0.1 ns short
+  at fast. Hold repair covers them. The lead cannot grow at fast without
+  leaving its window at slow, because it is made of cells.
+
+Estimated figures at slow: insertion 2.59 ns at the latest register, gate
+pins 0.26 ns ahead of the latest register, and 0.04 ns between gated and
+ungated leaves. The insertion estimate is 0.09 ns over the 2.5 ns target.
+The costliest stage is the channel net, 854 um each way, which takes
+0.43 ns with its buffer.
+
+The fabric clock's tree is the same from the tap down. Its registers all
+lie in the register file at the foot of the spine, so its root drives a
+repeater every 600 um or less up the spine (three on this floorplan) to as
+many taps as its clusters need, one here.
+
+After the tree the stage reads the SDC again with propagated clocks, repairs
+setup with the scan pins held and hold with them free, delays the core reset
+release where its removal is short, and legalizes. No later stage sizes or
+buffers a clock net.
 
 Timing budget
 -------------

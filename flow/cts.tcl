@@ -9,17 +9,15 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_DIR)/reports
 
 # MACRO CLOCK PINS
-# The tree builder puts every SRAM on a macro tree of its own, which clocks
-# it well ahead of the registers. Their clock pins come off before the tree
-# and go back on the register tree after it.
+# The SRAM clock pins come off before the tree is built and go back on it
+# at a planned lead on their capture registers.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set pin [$inst findITerm A_CLK]
-    lappend macro_clocks [list $inst [$pin getNet]]
-    $pin disconnect
+    lappend macro_clocks $inst
+    [$inst findITerm A_CLK] disconnect
 }
 
 # CLOCK ROOTS
@@ -46,281 +44,203 @@ foreach clock {core_clk fabric_clk} {
     $root setPlacementStatus PLACED
 }
 
-# CLOCK TREE
-# Leaves take at most 6 loads, which leaves room on every leaf for the spare
-# flops of an ECO under the kit's fanout limit of 8. The builder's insertion
-# delay model pads every branch to the slowest gated one (1.2 to 1.4 ns of
-# delay buffers at the root on this block), so it is off, and the gated
-# branches are balanced below instead.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_buffer sg13g2_buf_8 \
-    -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 300 -no_insertion_delay -apply_ndr none -repair_clock_nets
+source flow/clock_tree.tcl
 
-proc net_driver {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return "NULL"
-}
-
-# OUTLYING SINKS
-# The tree builder hangs a few isolated registers straight on a trunk net,
-# up to 900 um from its driver, where the clock pin slews at up to 400 ps.
-# Each one moves to the nearest leaf of the same tree that still has room.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-        lappend leaves $inst
-    }
-}
-set outliers 0
-foreach inst [$block getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL"} {
-        continue
-    }
-    set driver [net_driver [$clock_pin getNet]]
-    if {$driver eq "NULL" || ![regexp {^clkbuf_[0-9_]+_(.*)$} [[$driver getInst] getName] -> tree]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) < 150 * [$block getDbUnitsPerMicron]} {
-        continue
-    }
-    set best "NULL"
-    set nearest ""
-    foreach leaf $leaves {
-        set leaf_net [[$leaf findITerm X] getNet]
-        if {[llength [$leaf_net getITerms]] > 6 || ![regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$leaf getName] -> leaf_tree] ||
-            $leaf_tree ne $tree} {
+# CLOCK SINKS
+# Every pin that the clock port fed now hangs on its root net. Clock gates
+# are split into leaves of their own registers, and the ungated registers
+# are cut into leaves behind buffers that match the gate's delay. A leaf
+# spans at most 100 um (half-perimeter), because its driver is a
+# one-strength cell that slows by 0.07 ns for each 100 um of wire at slow.
+set leaf_size 6
+set leaf_limit [expr {100 * $dbu}]
+set drivers {}
+foreach clock {core_clk fabric_clk} {
+    set root_net [$block findNet clock_root_net_$clock]
+    set gates {}
+    set sinks {}
+    foreach pin [$root_net getITerms] {
+        if {![$pin isInputSignal]} {
             continue
         }
-        lassign [$leaf getLocation] leaf_x leaf_y
-        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-            set best $leaf_net
+        if {[is_clock_gate [$pin getInst]]} {
+            lappend gates [$pin getInst]
+        } else {
+            lappend sinks $pin
         }
     }
-    if {$best ne "NULL"} {
-        $clock_pin disconnect
-        $clock_pin connect $best
-        incr outliers
+    set gate_count [llength $gates]
+    set clock_drivers {}
+    foreach gate [sort_by_name $gates] {
+        lappend clock_drivers {*}[split_gate $gate $leaf_size $leaf_limit]
+    }
+    set gated [llength $clock_drivers]
+    lappend clock_drivers {*}[ungated_leaves $clock $sinks $leaf_size $leaf_limit sg13g2_buf_1]
+    puts "Clock $clock: $gate_count gates split into $gated gated leaves,\
+        [llength $sinks] ungated sinks in [expr {[llength $clock_drivers] - $gated}] leaves"
+    dict set drivers $clock $clock_drivers
+}
+
+# CLUSTERS
+# A cluster spans at most 300 um, so that the cluster buffer's delay varies
+# little with its wire.
+foreach clock {core_clk fabric_clk} {
+    dict set cluster_buffers $clock [clusters $clock [dict get $drivers $clock] 8 [expr {300 * $dbu}] sg13g2_buf_8]
+    puts "Clock $clock: [llength [dict get $cluster_buffers $clock]] cluster buffers"
+}
+
+# CORE TRUNK
+# A repeater halfway up the spine, then one buffer midway between the
+# channel centres, which drives both channels with equal wire.
+set core [$block getCoreArea]
+set width [expr {[$core xMax] - [$core xMin]}]
+set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_1024x64_c2_bm_bist"} {
+        set box [$inst getBBox]
+        dict set rows [$box yMin] [$box yMax]
     }
 }
-puts "Outlying clock sinks moved to a leaf: $outliers"
+set row_bottoms [lsort -integer [dict keys $rows]]
+if {[llength $row_bottoms] != 3} {
+    error "expected three macro rows, found [llength $row_bottoms]"
+}
+set channels [dict create \
+    B [list [dict get $rows [lindex $row_bottoms 0]] [lindex $row_bottoms 1]] \
+    A [list [dict get $rows [lindex $row_bottoms 1]] [lindex $row_bottoms 2]]]
+set centre_a [expr {[::tcl::mathop::+ {*}[dict get $channels A]] / 2}]
+set centre_b [expr {[::tcl::mathop::+ {*}[dict get $channels B]] / 2}]
+set spine_y [expr {($centre_a + $centre_b) / 2}]
+set root_y [lindex [inst_center [$block findInst clock_root_core_clk]] 1]
+set repeater [clock_buffer sg13g2_buf_16 clock_trunk_core_clk_0 [$block findNet clock_root_net_core_clk] \
+    $spine_x [expr {($root_y + $spine_y) / 2}]]
+set spine [clock_buffer sg13g2_buf_16 clock_trunk_core_clk_1 [[$repeater findITerm X] getNet] $spine_x $spine_y]
 
-# MACRO CLOCK LEAVES
-# Each SRAM gets a clock buffer of its own beside its clock pin, a twin of
-# the buffer one level above the leaf that clocks most of its capture
-# registers, and driven from the same net. The balance below then moves its
-# input to the net that makes A_CLK lead the registers by about one buffer,
-# which the read path through the bank select needs more than the address
-# path.
-proc capture_registers {macro} {
-    set found {}
-    set frontier {}
-    foreach pin [$macro getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            lappend frontier [$pin getNet]
-        }
-    }
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+# CHANNEL TREES
+# Three halvings of the core width in each channel, then an H of four taps
+# on two rows a quarter of the channel height from its centre.
+set taps {}
+dict for {channel bounds} $channels {
+    lassign $bounds bottom top
+    set centre_y [expr {($bottom + $top) / 2}]
+    set quarter [expr {($top - $bottom) / 4}]
+    set head [clock_buffer sg13g2_buf_16 clock_channel_$channel [[$spine findITerm X] getNet] $spine_x $centre_y]
+    set nodes [list [list [[$head findITerm X] getNet] $spine_x]]
+    for {set level 1} {$level <= 3} {incr level} {
+        set step [expr {$width / (2 ** ($level + 1))}]
         set next {}
-        foreach net $frontier {
-            foreach load [$net getITerms] {
-                set inst [$load getInst]
-                if {![$load isInputSignal] || $inst eq $macro || [[$inst getMaster] isBlock]} {
-                    continue
-                }
-                if {[$inst findITerm CLK] ne "NULL"} {
-                    if {[[$load getMTerm] getName] eq "D"} {
-                        lappend found $inst
-                    }
-                    continue
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
+        foreach node $nodes {
+            lassign $node net x
+            foreach side {-1 1} {
+                set child_x [expr {$x + $side * $step}]
+                set child [clock_buffer sg13g2_buf_16 clock_split_${channel}_${level}_[llength $next] $net $child_x $centre_y]
+                lappend next [list [[$child findITerm X] getNet] $child_x]
             }
         }
-        set frontier [sort_by_name $next]
+        set nodes $next
     }
-    return [sort_by_name $found]
-}
-
-# A leaf qualifies if buffers alone lead back to the SRAM's own clock net, so
-# that no clock gate stands between.
-proc ungated_leaf {net root} {
-    set leaf $net
-    for {set depth 0} {$depth < 32} {incr depth} {
-        if {$net eq $root} {
-            return [expr {$leaf ne $root}]
+    set step [expr {$width / 32}]
+    foreach node $nodes {
+        lassign $node net x
+        foreach side_y {-1 1} {
+            foreach side_x {-1 1} {
+                set name clock_tap_${channel}_[llength $taps]
+                set tap_x [expr {$x + $side_x * $step}]
+                set tap_y [expr {$centre_y + $side_y * $quarter}]
+                set tap [clock_buffer sg13g2_buf_16 $name $net $tap_x $tap_y]
+                lappend taps [list $name $tap_x $tap_y [[$tap findITerm X] getNet] $net]
+            }
         }
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
     }
-    return 0
 }
+# A tap that no cluster joins stays, so that every split net drives four
+# equal loads.
+set farthest [join_taps [dict get $cluster_buffers core_clk] $taps 8]
+puts [format "Clock core_clk: %d taps, cluster buffers up to %.0f um from their tap" [llength $taps] [expr {$farthest / double($dbu)}]]
 
+# FABRIC TRUNK
+# The fabric registers all lie in the register file, so the trunk runs
+# straight to the centroid of their clusters, with a repeater every 600 um
+# or less, and ends in as many taps as the clusters need.
+set fabric_clusters [dict get $cluster_buffers fabric_clk]
+set points {}
+foreach buffer $fabric_clusters {
+    lappend points [point_of_inst $buffer]
+}
+lassign [centroid $points] end_x end_y
+lassign [inst_center [$block findInst clock_root_fabric_clk]] start_x start_y
+set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set segments [expr {max(1, int(ceil($length / (600.0 * $dbu))))}]
+set net [$block findNet clock_root_net_fabric_clk]
+for {set index 1} {$index <= $segments} {incr index} {
+    set x [expr {$start_x + ($end_x - $start_x) * $index / $segments}]
+    set y [expr {$start_y + ($end_y - $start_y) * $index / $segments}]
+    set net [[[clock_buffer sg13g2_buf_16 clock_trunk_fabric_clk_$index $net $x $y] findITerm X] getNet]
+}
+set fabric_taps {}
+foreach group [split_points $points [expr {([llength $points] + 7) / 8}]] {
+    set name clock_tap_fabric_[llength $fabric_taps]
+    lassign [centroid $group] x y
+    set tap [clock_buffer sg13g2_buf_16 $name $net $x $y]
+    lappend fabric_taps [list $name $x $y [[$tap findITerm X] getNet] $net]
+}
+join_taps $fabric_clusters $fabric_taps 8
+puts "Clock fabric_clk: $segments trunk buffers, [llength $fabric_taps] taps"
+
+# SRAM CLOCKS
+# Each SRAM clock buffer hangs on the net above the tap that serves most of
+# its capture registers, one level above their leaf in the channel tree, and
+# stands beside the tap of that net nearest its clock pin. It skips the tap,
+# cluster and leaf stages, which gives A_CLK its lead on those registers.
 set index 0
-foreach entry $macro_clocks {
-    lassign $entry macro root
+foreach macro $macro_clocks {
     set counts {}
     foreach flop [capture_registers $macro] {
-        set net [[$flop findITerm CLK] getNet]
-        if {[ungated_leaf $net $root]} {
-            dict incr counts $net
+        set tap [tap_above $flop]
+        if {$tap ne ""} {
+            dict incr counts $tap
         }
     }
-    set leaf "NULL"
-    set best 0
-    dict for {net count} $counts {
-        if {$count > $best} {
-            set leaf $net
-            set best $count
-        }
-    }
-
-    # An SRAM whose read data reaches no register within a few gates takes
-    # the ungated leaf nearest its clock pin.
-    if {$leaf eq "NULL"} {
-        set clock_box [[$macro findITerm A_CLK] getBBox]
-        set pin_x [$clock_box xMin]
-        set pin_y [$clock_box yMin]
-        set nearest ""
-        foreach inst [$block getInsts] {
-            set clock_pin [$inst findITerm CLK]
-            if {$clock_pin eq "NULL" || [$inst findITerm GCLK] ne "NULL" || [$clock_pin getNet] eq "NULL"} {
-                continue
-            }
-            set net [$clock_pin getNet]
-            if {![ungated_leaf $net $root]} {
-                continue
-            }
-            lassign [[[net_driver $net] getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-                set leaf $net
-            }
-        }
-    }
-    if {$leaf eq "NULL"} {
-        error "no ungated leaf found for [$macro getName]"
-    }
-
-    set leaf_buffer [[net_driver $leaf] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set twin [[net_driver $parent] getInst]
-    if {![string match sg13g2_buf_* [[$twin getMaster] getName]]} {
-        set twin $leaf_buffer
-    }
-    set source [[$twin findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$twin getMaster] clock_macro_buffer_$index]
-    set net [odb::dbNet_create $block clock_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $net
-    [$macro findITerm A_CLK] connect $net
     set clock_box [[$macro findITerm A_CLK] getBBox]
-    set macro_box [$macro getBBox]
+    set pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
     set pin_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
-    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
-        set buffer_y [expr {[$macro_box yMin] - 16 * $dbu}]
-    } else {
-        set buffer_y [expr {[$macro_box yMax] + 12 * $dbu}]
+    set ranked {}
+    foreach tap $taps {
+        lassign $tap name tap_x tap_y tap_net parent
+        set count [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+        lappend ranked [list $count [expr {abs($pin_x - $tap_x) + abs($pin_y - $tap_y)}] $name $tap]
     }
-    $buffer setLocation [$clock_box xMin] $buffer_y
-    $buffer setPlacementStatus PLACED
-    puts "Macro clock: [$macro getName] beside [$twin getName], $best capture registers on the leaf below,\
-        [expr {[llength [$source getITerms]] - 1}] loads on its source net"
+    set ranked [lsort -integer -index 1 [lsort -dictionary -index 2 $ranked]]
+    set parent [lindex [lindex [lsort -integer -decreasing -index 0 $ranked] 0] 3 4]
+    set chosen ""
+    foreach item $ranked {
+        lassign [lindex $item 3] name tap_x tap_y tap_net tap_parent
+        if {$tap_parent eq $parent} {
+            set chosen [lindex $item 3]
+            break
+        }
+    }
+    if {[llength [$parent getITerms]] > 8} {
+        error "no room for the clock of [$macro getName] on [$parent getName]"
+    }
+    lassign $chosen name tap_x tap_y
+    set buffer [clock_buffer sg13g2_buf_16 clock_macro_$index $parent $tap_x [expr {$tap_y + 10 * $dbu}]]
+    [$macro findITerm A_CLK] connect [[$buffer findITerm X] getNet]
+    puts "SRAM clock: [$macro getName] beside $name, [tcl::mathop::+ 0 {*}[dict values $counts]] capture registers,\
+        [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}] of them on that tap"
     incr index
 }
+
+# Nothing but the trunk may be left on the root nets
+foreach clock {core_clk fabric_clk} {
+    set loads [expr {[llength [[$block findNet clock_root_net_$clock] getITerms]] - 2}]
+    if {$loads} {
+        error "$loads pins left on the root net of $clock"
+    }
+}
 global_connect
-
-# CLOCK BALANCE
-# Branch roots are moved against the latest main-tree register at slow, and
-# early subtrees are then padded up to the arrival that 99% of the sinks
-# meet. SRAM clocks lead the registers by 0.45 ns at slow (about 0.3 ns at
-# fast). The SRAMs hold their inputs for 0.38 to 0.41 ns after A_CLK at the
-# fast corner, more than a register's clock-to-output, so with balanced
-# clocks every data, address and enable pin needed a delay cell; the read
-# path through the bank select gains the same lead.
-source flow/clock_balance.tcl
-set ::balance_index 0
-puts "Gated subtree roots moved beside their gates: [balance_gate_roots]"
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-balance_update
-balance_map_pins
-set branch_leads {{inst} {
-    if {[balance_is_gate $inst]} {
-        return 0.0
-    }
-    if {[string match clock_macro_buffer_* [$inst getName]]} {
-        return 0.45
-    }
-    return ""
-}}
-set macro_leads {{inst} {
-    if {[string match clock_macro_buffer_* [$inst getName]]} {
-        return 0.45
-    }
-    return ""
-}}
-foreach clock {core_clk fabric_clk} {
-    puts "Clock balance $clock: [balance_split_fanout $clock 8] nets over 8 loads split"
-    balance_update
-    balance_report $clock "after the builder"
-    set main_sinks {}
-    foreach entry [balance_tree $clock] {
-        lassign $entry net branch
-        if {$branch ne "main"} {
-            continue
-        }
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {[$pin isInputSignal] && ![balance_is_buffer $inst] && ![balance_is_gate $inst] && ![[$inst getMaster] isBlock]} {
-                lappend main_sinks $pin
-            }
-        }
-    }
-    set balance_target($clock) [lindex [balance_stats $main_sinks] 2]
-    puts [format "Clock balance %s: target %.3f ns" $clock $balance_target($clock)]
-    for {set round 1} {$round <= 2} {incr round} {
-        puts "Clock balance $clock, round $round: [balance_branch_roots $clock $balance_target($clock) $branch_leads] branch roots moved"
-        balance_update
-    }
-    balance_report $clock "branch roots moved"
-    balance_outliers $clock $balance_target($clock) 0.15
-    set balance_target($clock) [expr {max($balance_target($clock), [balance_percentile $clock 0.99])}]
-    puts [format "Clock balance %s: padded to %.3f ns" $clock $balance_target($clock)]
-    puts "Clock balance $clock: [balance_pad $clock $balance_target($clock) 0.11 0.2 $branch_leads] buffers added"
-    balance_update
-
-    # Padding moves the nets that the SRAM clocks hang on, so they are
-    # placed again on the padded tree.
-    puts "Clock balance $clock: [balance_branch_roots $clock $balance_target($clock) $macro_leads] SRAM clocks moved"
-    balance_update
-    puts "Clock balance $clock: [balance_pad $clock $balance_target($clock) 0.11 0.2 $branch_leads] buffers added"
-    balance_update
-    balance_report $clock "padded"
-    balance_outliers $clock $balance_target($clock) 0.15
-}
 detailed_placement
-estimate_parasitics -placement
-foreach clock {core_clk fabric_clk} {
-    balance_report $clock "legalized"
-}
 
 # TIMING REPAIR
 # Port budgets follow the tree, so the SDC is read again once it exists.
@@ -331,6 +251,13 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
+foreach clock {core_clk fabric_clk} {
+    arrival_report $clock "legalized"
+}
+
+# The copies of a gate share its enable and scan enable nets, which then
+# drive up to 86 pins and need buffers before setup can be judged.
+repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
 set ::scan_pins_free 1
@@ -391,5 +318,8 @@ foreach clock {core_clk fabric_clk} {
         -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/4_$clock.rpt
 }
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/4_hold.rpt
+foreach clock {core_clk fabric_clk} {
+    arrival_report $clock "repaired"
+}
 report_tns
 report_design_area

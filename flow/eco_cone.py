@@ -209,7 +209,7 @@ def simulate(design, cells, alias):
         elif cell.kind in ("gate", "latch"):
             for pin, net in pins.items():
                 if design.io[(inst, pin)] == "OUTPUT":
-                    values[net] = leaf_value("clock:" + inst)
+                    values[net] = leaf_value("clock:" + gate_name(inst))
         elif cell.kind == "tie":
             for pin, net in pins.items():
                 if pin in cell.outputs:
@@ -277,6 +277,11 @@ def endpoints(design, cells, values, alias):
     return points
 
 
+def gate_name(inst):
+    """The netlist's clock gate behind a copy that the clock stage made."""
+    return re.sub(r"_copy_\d+$", "", inst)
+
+
 def clock_root(design, cells, net, stop_at_gate=True):
     """The port or clock gate that a clock net comes from, through buffers."""
     seen = 0
@@ -289,7 +294,7 @@ def clock_root(design, cells, net, stop_at_gate=True):
             return "macro:" + inst
         if cell.kind == "gate":
             if stop_at_gate:
-                return "gate:" + inst
+                return "gate:" + gate_name(inst)
             net = design.pins[inst].get("CLK")
         elif cell.kind == "comb" and len(cell.inputs) == 1:
             net = design.pins[inst].get(cell.inputs[0])
@@ -753,14 +758,18 @@ def main():
 
     # CLOCK LEAVES
     # A new flop joins the nearest leaf of its clock that stays within the
-    # fanout limit.
+    # fanout limit. A leaf is driven by a buffer, or by a clock gate or one of
+    # its copies.
     leaves = defaultdict(list)
     for net in layout.sigtype:
         sinks = [(inst, pin) for inst, pin in layout.loads[net]
                  if inst and pin == "CLK" and cells.get(layout.master(inst)) and
                  cells[layout.master(inst)].kind == "flop"]
         driver = layout.driver.get(net)
-        if not sinks or driver is None or not driver[0] or not layout.master(driver[0]).startswith("sg13g2_buf"):
+        if not sinks or driver is None or not driver[0]:
+            continue
+        driver_cell = cells.get(layout.master(driver[0]))
+        if not layout.master(driver[0]).startswith("sg13g2_buf") and not (driver_cell and driver_cell.kind == "gate"):
             continue
         points = [layout.location(inst) for inst, _ in sinks]
         center = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -775,8 +784,10 @@ def main():
             if current and clock_root(layout, cells, current) == record["clock"]:
                 record["leaf"] = current
                 continue
+        # One new flop a leaf: a leaf of eight registers behind a one-strength
+        # driver slews past the clock-pin target at typical.
         options = [(distance(center, record["position"]), net) for net, center in leaves[record["clock"]]
-                   if len(layout.loads[net]) + leaf_added[net] < FANOUT_LIMIT]
+                   if len(layout.loads[net]) + leaf_added[net] < FANOUT_LIMIT and leaf_added[net] == 0]
         if not options:
             sys.exit(f"eco_cone: no clock leaf of {record['clock']} has room for {record['name']}")
         gap, net = min(options)

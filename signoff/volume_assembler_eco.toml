@@ -15,9 +15,8 @@ gds = "build/flow_eco/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["spare_*_flop_*", "*ring_down*", "u_register_file.config_transfer[36]*", "u_register_file.config_transfer[37]*",
-    "u_register_file.config_transfer[38]*", "u_register_file.config_transfer[39]*", "u_register_file.config_transfer[40]*",
-    "clkbuf_leaf_95_clock_root_net_core_clk"]
-reason = "The revision's 27 new registers join existing clock leaves, and the spare flops that some of them reuse leave the tree under their spare names. The leaf buffer clkbuf_leaf_95_clock_root_net_core_clk stays in place and unchanged, but its only registers were three spare flops that the revision moves to the committed-settings clock, so the tree no longer reaches it. No clock cell is added, moved or resized."
+    "u_register_file.config_transfer[38]*", "u_register_file.config_transfer[39]*", "u_register_file.config_transfer[40]*"]
+reason = "The revision's 27 new registers join existing clock leaves, and the spare flops that some of them reuse leave the tree under their spare names. The clock stage gives no spare flop a leaf of its own, so every leaf keeps a register. No clock cell is added, moved or resized."
 
 [[allow]]
 what = "constant_output"
