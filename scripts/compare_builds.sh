@@ -12,9 +12,31 @@ mkdir -p "$work"
 stages=(
     flow/1_synth.v flow/2_1_floorplan.odb flow/2_2_scan.odb flow/2_3_pdn.odb flow/3_place.odb
     flow/4_cts.odb flow/5_1_grt.odb flow/5_2_route.odb flow/5_3_eco.odb flow/5_4_eco.odb
-    flow/6_final.odb flow/6_final.def flow/6_final.v
+    flow/6_final.odb flow/6_final.def flow/6_final.v flow/6_final.gds
     flow_eco/1_synth.v flow_eco/eco_patch.tcl flow_eco/eco_route.odb flow_eco/6_final.odb flow_eco/6_final.def
+    flow_eco/6_final.gds
 )
+
+# A GDS library and each of its cells carry the time they were written, so
+# a GDS is compared record by record with those dates left out.
+gds_digest() {
+    python3 - "$1" <<'PYTHON'
+import hashlib, struct, sys
+data = open(sys.argv[1], "rb").read()
+digest = hashlib.sha256()
+offset = 0
+while offset + 4 <= len(data):
+    length, kind = struct.unpack(">HH", data[offset:offset + 4])
+    if length < 4:
+        break
+    body = data[offset + 4:offset + length]
+    if kind in (0x0102, 0x0502):
+        body = b""
+    digest.update(struct.pack(">H", kind) + body)
+    offset += length
+print(digest.hexdigest())
+PYTHON
+}
 
 # STAGE OUTPUTS IN ORDER
 # A database that differs is dumped from both builds, and the first object
@@ -31,8 +53,13 @@ for stage in "${stages[@]}"; do
         status=1
         continue
     fi
-    sum_a=$(sha256sum "$a" | cut -c1-16)
-    sum_b=$(sha256sum "$b" | cut -c1-16)
+    if [[ $stage == *.gds ]]; then
+        sum_a=$(gds_digest "$a" | cut -c1-16)
+        sum_b=$(gds_digest "$b" | cut -c1-16)
+    else
+        sum_a=$(sha256sum "$a" | cut -c1-16)
+        sum_b=$(sha256sum "$b" | cut -c1-16)
+    fi
     if [ "$sum_a" = "$sum_b" ]; then
         printf '%-26s %-16s %-16s %s\n' "$stage" "$sum_a" "$sum_b" same
         continue
