@@ -77,11 +77,13 @@ endef
 
 # A second round mends what the first one's legalization and new wires
 # moved, on a fresh extraction (ECO_ROUNDS=2).
-ECO_INPUTS := flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl
+ECO_INPUTS := flow/eco.tcl flow/eco_report.tcl flow/extract.tcl flow/grt_setup.tcl flow/rc.tcl flow/reset_release.tcl \
+	flow/spef_islands.py
 define eco_round
 	test $(basename $(1)).fast.spef -nt $(1) || $(strip $(call extract_corners,$(1),$(basename $(1))))
-	ECO_IN=$(1) ECO_OUT=$(2).new ECO_SPEF=$(basename $(1)) ECO_ROUND=$(3) $(OPENROAD) flow/eco.tcl 2>&1 \
-		| tee $(LOGS)/5_eco_$(3).log
+	python3 flow/spef_islands.py $(basename $(1)).spef > $(basename $(1)).islands
+	ECO_IN=$(1) ECO_OUT=$(2).new ECO_SPEF=$(basename $(1)) ECO_ROUND=$(3) ECO_ISLANDS=$(basename $(1)).islands \
+		$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco_$(3).log
 	$(call extract_corners,$(2).new,$(basename $(2)))
 	ECO_OUT=$(2).new ECO_SPEF=$(basename $(2)) ECO_ROUND=$(3) $(OPENROAD) flow/eco_report.tcl 2>&1 \
 		| tee $(LOGS)/5_eco_report_$(3).log
@@ -95,7 +97,9 @@ $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_3_eco.odb $(ECO_INPUTS)
 	$(call eco_round,$<,$@,2)
 
 
-$(FLOW_DIR)/6_final.odb: $(ECO_LAST) flow/finish.tcl
+# The last round's own extraction must show every pin on its net's route.
+$(FLOW_DIR)/6_final.odb: $(ECO_LAST) flow/finish.tcl flow/spef_islands.py
+	python3 flow/spef_islands.py --check $(basename $(ECO_LAST)).spef
 	FINISH_IN=$(ECO_LAST) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_finish.log
 	echo 'read_db $@; save_image -resolution 2.0 $(FLOW_DIR)/reports/6_final.png' | $(OPENROAD) > $(LOGS)/6_final_image.log 2>&1
 

@@ -50,10 +50,12 @@ source flow/clock_tree.tcl
 # Every pin that the clock port fed now hangs on its root net. Clock gates
 # are split into leaves of their own registers, and the ungated registers
 # are cut into leaves behind buffers that match the gate's delay. A leaf
-# spans at most 100 um (half-perimeter), because its driver is a
-# one-strength cell that slows by 0.07 ns for each 100 um of wire at slow.
+# spans at most 50 um (half-perimeter), because its driver is a
+# one-strength cell: on the routed block of 3eb00e8, six registers over 70
+# to 100 um slewed 0.15 to 0.18 ns at typical, and under 50 um at most
+# 0.137 ns.
 set leaf_size 6
-set leaf_limit [expr {100 * $dbu}]
+set leaf_limit [expr {50 * $dbu}]
 set drivers {}
 foreach clock {core_clk fabric_clk} {
     set root_net [$block findNet clock_root_net_$clock]

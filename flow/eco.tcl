@@ -414,6 +414,20 @@ foreach net [$block getNets] {
         dict set dirty $name 1
     }
 }
+
+# ROUTE ISLANDS
+# On the clean run of 3eb00e8 the router left an antenna diode's stub
+# joined to nothing on its net, with no DRC or antenna marker. Nets that the
+# input extraction shows with a pin off their route are routed again.
+set islands [open $::env(ECO_ISLANDS)]
+foreach line [split [read $islands] "\n"] {
+    if {$line ne ""} {
+        dict set dirty [lindex [split $line " "] 0] 1
+        puts "Route island: $line"
+    }
+}
+close $islands
+
 puts "ECO $round: $changed_insts new, resized or moved instances, [dict size $dirty] nets to reroute"
 foreach name [dict keys $dirty] {
     set net [$block findNet $name]
