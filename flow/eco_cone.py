@@ -795,6 +795,12 @@ def main():
         record["leaf"] = net
         clock_moves.append((record["name"], net, gap / dbu))
 
+        # A new flop stands among its leaf's registers. At its cone's centre
+        # it hung up to 230 um of clock wire on a one-strength leaf driver,
+        # which slewed 0.24 ns at typical.
+        if not record["spare"]:
+            record["position"] = dict(leaves[record["clock"]])[net]
+
     # SCAN CHAINS
     # A new flop follows the nearest chain flop of its clock: it takes that
     # flop's output as scan data and hands the chain on from its own output.
