@@ -188,10 +188,21 @@ proc ungated_leaves {clock sinks size limit master} {
         lset leaves $index [lreplace $leaf 0 0 $point]
     }
 
+    # A spare flop's swap can stretch a leaf past the limit. Such a leaf
+    # takes a buf_2: behind a buf_1, four pins over 129 um slewed 0.159 ns
+    # at typical on the routed block of 45e0521.
     set drivers {}
     set index 0
     foreach leaf $leaves {
-        set buffer [clock_buffer $master clock_leaf_${clock}_$index "NULL" {*}[centroid $leaf]]
+        set xs {}
+        set ys {}
+        foreach point $leaf {
+            lappend xs [lindex $point 0]
+            lappend ys [lindex $point 1]
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set leaf_master [expr {$span > $limit ? "sg13g2_buf_2" : $master}]
+        set buffer [clock_buffer $leaf_master clock_leaf_${clock}_$index "NULL" {*}[centroid $leaf]]
         set net [[$buffer findITerm X] getNet]
         foreach point $leaf {
             move_pin [lindex $point 3] $net
