@@ -784,20 +784,26 @@ def main():
             if current and clock_root(layout, cells, current) == record["clock"]:
                 record["leaf"] = current
                 continue
-        # One new flop a leaf: a leaf of eight registers behind a one-strength
-        # driver slews past the clock-pin target at typical.
-        options = [(distance(center, record["position"]), net) for net, center in leaves[record["clock"]]
+        # One new flop a leaf, and leaves under six loads first, the nearest
+        # of them: a seventh register on a one-strength leaf driver slewed
+        # 0.17 ns at typical.
+        options = [(len(layout.loads[net]) >= 6, distance(center, record["position"]), net)
+                   for net, center in leaves[record["clock"]]
                    if len(layout.loads[net]) + leaf_added[net] < FANOUT_LIMIT and leaf_added[net] == 0]
         if not options:
             sys.exit(f"eco_cone: no clock leaf of {record['clock']} has room for {record['name']}")
-        gap, net = min(options)
+        _, gap, net = min(options)
         leaf_added[net] += 1
         record["leaf"] = net
         clock_moves.append((record["name"], net, gap / dbu))
 
-        # A new flop stands among its leaf's registers. At its cone's centre
-        # it hung up to 230 um of clock wire on a one-strength leaf driver,
-        # which slewed 0.24 ns at typical.
+        # A spare flop that changes clock serves only within 20 um of its
+        # new leaf. Otherwise a new flop stands among the leaf's registers:
+        # at its cone's centre, or as a distant spare, it hung up to 230 um of
+        # clock wire on a one-strength leaf driver (0.17 to 0.24 ns of slew at
+        # typical).
+        if record["spare"] and gap > 20 * dbu:
+            record["spare"] = None
         if not record["spare"]:
             record["position"] = dict(leaves[record["clock"]])[net]
 
