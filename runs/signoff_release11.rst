@@ -1,0 +1,126 @@
+Closing run of release 1.1 (signoff_release11)
+=================================================
+
+The planned clock tree (plan 3 of ``runs/clock_plan.rst``) was carried
+through routing and sign-off. Two clones at different paths built each flow
+commit side by side at seven threads (``make gds eco-rtl eco-ring-down-gds
+handoff eco-handoff``), and the first clone was judged.
+
+Build 1 (3eb00e8)
+-----------------
+
+Both clones gave the same stage outputs through ``5_2_route.odb``. The
+post-route stage read +0.566 ns setup at slow and +0.002 ns hold at fast
+after round 1, and +0.504 ns and +0.070 ns after round 2. A preliminary
+sign-off of the base failed two checks besides ``rebuilt`` and ``record``::
+
+    FAIL  parasitics   0 of 3 items passed, 183 s
+            fail slow_1p08V_125C: 1 of 47500 loaded nets have no or partial parasitics (unrouted or open?): plane_write_even\[5\]
+    FAIL  clocks       14 of 16 items passed, 311 s
+            fail slew/func/typ_1p20V_25C: 178.17 ps (at most 150), u_register_file.status_transfer[64]$_DFF_P_/CLK; 127 of 6266 pins over
+
+- Clock-pin slew. Every pin over the limit sat on a leaf of four to six
+  registers spanning 69 to 100 um behind a one-strength driver (71 behind a
+  clock gate copy, 56 behind a sg13g2_buf_1). Over the whole block, leaves
+  under 50 um read at most 0.137 ns and leaves of 90 to 100 um up to
+  0.178 ns (typical, sign-off's extraction). The clock stage now cuts leaves
+  at 50 um (45e0521).
+- Parasitics. The net ``plane_write_even[5]`` runs 0.9 mm from a heavy-net
+  buffer of the post-route stage to write-data registers in channels A and
+  B, and carries ten antenna diodes. On the flow's own extraction after
+  round 1, one diode's pin joins a stub of wire that reaches nothing else on
+  the net, and round 2 left the net alone. The router reported no violation
+  and LVS passed. Each post-route round now reroutes every net that its
+  input extraction shows with a pin off the route (``flow/spef_islands.py``),
+  and the build stops if the last round's extraction still has one
+  (45e0521). The script fails on this build's ``5_4_eco.spef`` and passes
+  on its ``5_2_route.spef``.
+
+The rest of the base passed, against release 1.0 (``signoff_release``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - build 1
+   * - setup, slow
+     - +0.248 ns
+     - +0.504 ns
+   * - hold, fast
+     - +0.030 ns
+     - +0.070 ns
+   * - cell area
+     - 869,453 um2
+     - 818,285 um2
+   * - utilization
+     - 54.62%
+     - 53.94%
+   * - power, clock power
+     - 99.33 mW, 17.09 mW
+     - 92.18 mW, 10.20 mW
+   * - port skew
+     - 0.285 ns
+     - 0.205 ns
+   * - delay cells
+     - 1,779
+     - 718
+   * - clock gates (netlist 76)
+     - 76
+     - 907
+
+Build 2 (45e0521)
+-----------------
+
+With leaves cut at 50 um the clock stage made 1,332 gate copies and 722
+ungated leaves, against 907 and 500. The post-route stage read +0.424 ns
+setup and +0.034 ns hold after round 1, +0.426 ns and +0.036 ns after
+round 2, and no net with a pin off its route in either round's input. A
+whole sign-off run of the base (``--record``, not kept) failed ``clocks``
+and ``rebuilt`` alone, the second because the views had not been
+committed::
+
+    FAIL  clocks       14 of 16 items passed, 552 s
+            fail slew/func/typ_1p20V_25C: 159.27 ps (at most 150), u_register_file.data_write$_DFF_PN0_/CLK; 6 of 6266 pins over
+
+The six pins sat on two ungated leaves of 129 and 147 um behind a buf_1.
+Each held spare flops, which the clock stage never leaves alone on a leaf:
+a leaf of spares swaps one of them for the nearest register of another
+leaf, and both leaves then span the gap between the spare site and the
+registers. Such a leaf now takes a buf_2 (ed6621a), seven leaves on this
+placement.
+
+The ring-down ECO on this base passed ``frozen``, ``equiv``,
+``parasitics``, ``electrical`` and ``slack`` and failed the same slew
+check on 14 pins (171 ps): a reused spare flop 82 um from the gate copy
+whose leaf it joined, and a seventh register on a 70 um leaf. The ECO now
+puts a new flop on a leaf under six loads where one exists, and reuses a
+spare that changes clock only within 20 um of its new leaf (9d0fcf0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - build 1 (3eb00e8)
+     - build 2 (45e0521)
+   * - setup, slow
+     - +0.504 ns
+     - +0.426 ns
+   * - hold, fast
+     - +0.070 ns
+     - +0.036 ns
+   * - cell area
+     - 818,285 um2
+     - 840,835 um2
+   * - utilization
+     - 53.94%
+     - 54.24%
+   * - power, clock power
+     - 92.18 mW, 10.20 mW
+     - 94.45 mW, 12.37 mW
+   * - clock-pin slew, typical
+     - 178.2 ps
+     - 159.3 ps
+   * - delay cells
+     - 718
+     - 1,039
