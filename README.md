@@ -19,7 +19,13 @@ Routed layout of the base revision from the closing run `signoff_release`
 
 ## Release 1.0
 
-Release 1.0 is commit 431ad84, tagged `v1.0`. Both revisions are signed
+Release 1.1 is under way: the rebuild is repeatable (`runs/repeatable.rst`),
+and the clock stage builds a tree planned from the floorplan
+(`runs/clock_plan.rst`, `runs/signoff_release11.rst`). It is not signed off
+yet, and the figures below are release 1.0's.
+
+
+Release 1.0 is commit 431ad84 (the repository holds no tags). Both revisions are signed
 off: `signoff run --release` on both configurations, from one clean clone
 checked out at 431ad84, ended in `SIGNOFF PASS`.
 
