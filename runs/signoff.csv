@@ -1,18 +1,18 @@
 name,figure,value
 volume_assembler,bench_slice_cycles,262140
-volume_assembler,cell_area_um2,869453
+volume_assembler,cell_area_um2,841372
 volume_assembler,core_area_um2,7.4938e+06
 volume_assembler,die_area_um2,7.61598e+06
-volume_assembler,excepted_endpoints,3062
+volume_assembler,excepted_endpoints,3048
 volume_assembler,exceptions,18
-volume_assembler,hold_slack_ns,0.029964
+volume_assembler,hold_slack_ns,0.048254
 volume_assembler,max_delays_ns,75
 volume_assembler,period_ns,10
-volume_assembler,power_mw,99.3311
-volume_assembler,setup_slack_ns,0.24814
+volume_assembler,power_mw,94.5382
+volume_assembler,setup_slack_ns,0.496019
 volume_assembler,synth_cells,37298
-volume_assembler,timed_endpoints,29954
-volume_assembler,wire_length_um,4.20656e+06
+volume_assembler,timed_endpoints,32459
+volume_assembler,wire_length_um,4.1593e+06
 volume_assembler_eco,bench_slice_cycles,262140
 volume_assembler_eco,cell_area_um2,872119
 volume_assembler_eco,core_area_um2,7.4938e+06
