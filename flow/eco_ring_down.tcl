@@ -196,6 +196,91 @@ foreach inst $unlocked {
 }
 check_placement -verbose
 
+# LEAVES OF NEW FLOPS
+# In the dense register file a new flop can land 50 um outside its leaf,
+# and six pins behind the one-strength gate then slewed 157 ps at typical.
+# A new flop more than 25 um from its leaf driver moves to the nearest leaf
+# of the same kind (a copy of its clock gate, or a buf_1 leaf of its clock)
+# that has under six loads.
+proc leaf_kin {driver} {
+    set kin {}
+    set gate [$driver findITerm GATE]
+    if {$gate ne "NULL"} {
+        foreach pin [[$gate getNet] getITerms] {
+            if {[[$pin getMTerm] getName] eq "GATE" && [[$pin getInst] findITerm GCLK] ne "NULL"} {
+                lappend kin [$pin getInst]
+            }
+        }
+    } elseif {[regexp {^clock_leaf_(core_clk|fabric_clk)_[0-9]+$} [$driver getName] -> clock]} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp "^clock_leaf_${clock}_\[0-9\]+\$" [$inst getName]]} {
+                lappend kin $inst
+            }
+        }
+    }
+    return $kin
+}
+proc leaf_net {driver} {
+    foreach pin [$driver getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
+    }
+    return "NULL"
+}
+proc leaf_loads {net} {
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+set dbu [$block getDbUnitsPerMicron]
+set releafed 0
+foreach flop [sort_by_name [$block getInsts]] {
+    set clock_pin [$flop findITerm CLK]
+    if {[dict exists $before_inst [$flop getName]] || $clock_pin eq "NULL" || [$flop findITerm GCLK] ne "NULL"} {
+        continue
+    }
+    set driver "NULL"
+    foreach pin [[$clock_pin getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$flop getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    set gap [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$gap <= 25 * $dbu} {
+        continue
+    }
+    set best "NULL"
+    foreach other [leaf_kin $driver] {
+        set net [leaf_net $other]
+        if {$net eq "NULL" || [leaf_loads $net] >= 6} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$distance < $gap} {
+            set gap $distance
+            set best $net
+        }
+    }
+    if {$best ne "NULL"} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        puts "ECO: [$flop getName] moves to leaf [$best getName], [format %.1f [expr {$gap / double($dbu)}]] um from its driver"
+        incr releafed
+    }
+}
+puts "ECO: $releafed new flops moved to a nearer leaf"
+
 # CHANGED NETS
 set moved 0
 set dirty [dict create]
