@@ -206,10 +206,9 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        2.68 ns, and a leaf filled to 8 by the ECO 2.67 ns. The plan itself
        puts insertion 0.09 ns over the 2.5 ns target and leaves it there.
      - serious
-     - Route the trunk nets from the root to the third split with a
-       double-width rule. With half the resistance and 1.2 to 1.3 times the
-       capacitance the latest register arrives at 2.34 to 2.41 ns. The plan
-       must state the rule and the new arrivals.
+     - None. The built tree placed its taps and clusters closer than the
+       case assumes, and the latest register arrives at 2.025 ns on the
+       routed block of ``signoff_release11``, without a double-width rule.
      - ``make targets`` (core_clk insertion delay at slow)
    * - C2
      - Skew is taken over registers and gate pins at slow. The earliest
@@ -220,10 +219,10 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        plan's 0.26 ns leaves out the channel offset (0.02 ns), the spread of
        the tap-to-cluster wire and the leaf load.
      - serious
-     - Take skew over register clock pins, and leave the gate's lead of one
-       stage to the clock-gating setup check of the timing sign-off. The
-       figure in ``make targets`` must then drop the gate pins. Over
-       registers alone the same cases read 0.18 to 0.27 ns.
+     - None in the target, which counts gate pins by definition. The
+       routed block of ``signoff_release11`` reads 0.591 ns over registers
+       and gate pins and 0.487 ns over registers alone, and the miss stands
+       in ``signoff/pending``.
      - ``make targets`` (core_clk skew at slow)
    * - C3
      - The SRAM clock lead, taken at each capture register, spans 0.35 to
@@ -244,9 +243,10 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        reads 0.135 ns with 50 um of wire and 0.146 ns with 70 um, over the
        0.135 ns target.
      - moderate
-     - The ECO adds at most one flop to a leaf of 6 (7 registers and 60 um
-       give 0.129 ns). Its 12 new core_clk flops and 11 new fabric_clk flops
-       fit on that rule.
+     - The clock stage cuts leaves at 50 um. The ECO adds at most one flop
+       to a leaf, takes leaves under six loads first, places the flop among
+       the leaf's registers, and moves it to a nearer leaf of its kind when
+       legalization puts it more than 25 um from the driver.
      - ``make targets`` on the ECO's routed block (clock-pin slew at
        typical)
    * - C5
@@ -257,8 +257,8 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        so fabric skew is at least 0.26 ns against 0.2 ns however the tree
        is placed.
      - serious
-     - As for C2. Over register clock pins the fabric tree, one tap in the
-       register file, reads 0.14 to 0.16 ns.
+     - None in the target, as for C2. The routed block reads 0.290 ns, and
+       the miss stands in ``signoff/pending``.
      - ``make targets`` (fabric_clk skew at slow)
    * - C6
      - SRAM input hold is worst at slow, not at fast. A 1024x64 macro holds
@@ -284,9 +284,7 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        the builder's tree. The unpadded block read 829,565 um2 (54.09%), so
        the new tree lands near 840,900 um2, or 54.24%, over the 54% bound.
      - moderate
-     - Cut each register set into ceil(N / 6) leaves instead of by halving
-       (at most about 690 gates), and carry the tree and its delay cells in
-       the utilization estimate. The block must then still shed about
-       15,000 um2, some 900 of the 1,658 delay cells of the unpadded run,
-       to come within 54%.
+     - Not taken. The 50 um leaf span that clock-pin slew needed made
+       1,332 gate copies, and the routed block reads 54.24%, which stands in
+       ``signoff/pending``.
      - ``make targets`` (routed utilization)

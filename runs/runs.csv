@@ -25,3 +25,7 @@ signoff_release_2,882a109,sign-off,0.293,,,0.031,0,0,867860,54.60,SRAM outputs b
 signoff_release,f962692,sign-off,0.248,,,0.030,0,0,869453,54.62,SRAM input drivers heavy from 0.4 ns; base SIGNOFF PASS (--record); own targets fail (clock skew 1.113 ns insertion 2.951 ns fabric skew 0.269 ns utilization 54.62%); 1811 delay cells; see runs/signoff_release.rst
 signoff_release_eco,f962692,ECO sign-off,0.248,,,0.030,0,0,872119,54.65,ring-down ECO on the base of signoff_release (233 cells added; 0 moved or resized); SIGNOFF PASS (--record); --release PASS on both revisions at 431ad84; own targets fail as on the base; see runs/eco_ring_down.rst
 extra_drc_release,f962692,extra DRC decks,,,,,,0,,,kit's extra-rule decks on the base GDS of signoff_release (signoff --only drc with extra_rules = true in a scratch copy); PASS in 8422 s; see runs/signoff_release.rst
+repeatable_pair,db35ec6,ECO on GDS,0.254,,,0.021,0,0,,,two clean clones at different paths side by side at seven threads; every stage output identical through 6_final and the ring-down ECO; see runs/repeatable.rst
+clock_plan3,3eb00e8,global route,0.514,,,0.058,0,,782335,,planned clock tree (64 taps and gate copies); skew over registers and gates 0.531 ns; insertion 2.382 ns; clock power 8.9 mW at slow on placement estimates; see runs/clock_plan.rst
+signoff_release11_1,3eb00e8,sign-off,0.504,,,0.070,0,0,818285,53.94,planned tree; FAIL: clocks (clock-pin slew 178 ps at typical on 70 to 100 um leaves) and parasitics (diode stub off its route on plane_write_even[5]); see runs/signoff_release11.rst
+signoff_release11_2,45e0521,sign-off,0.426,,,0.036,0,0,840835,54.24,leaves cut at 50 um; post-route islands rerouted; FAIL: clocks (159 ps on two leaves stretched by spare swaps); ECO FAIL: clocks (171 ps); see runs/signoff_release11.rst
