@@ -62,21 +62,21 @@ Clocks and resets
        - typical
        - fast
      * - ``core_clk``, base
-       - 1.776 to 2.889 ns
-       - 1.208 to 1.849 ns
-       - 0.870 to 1.289 ns
+       - 1.264 to 1.965 ns
+       - 0.810 to 1.280 ns
+       - 0.557 to 0.893 ns
      * - ``core_clk``, ring-down
-       - 1.778 to 2.891 ns
-       - 1.210 to 1.850 ns
-       - 0.871 to 1.290 ns
+       - 1.264 to 1.965 ns
+       - 0.811 to 1.280 ns
+       - 0.557 to 0.893 ns
      * - ``fabric_clk``, base
-       - 1.285 to 1.554 ns
-       - 0.840 to 0.991 ns
-       - 0.579 to 0.680 ns
+       - 0.959 to 1.112 ns
+       - 0.617 to 0.715 ns
+       - 0.429 to 0.491 ns
      * - ``fabric_clk``, ring-down
-       - 1.289 to 1.562 ns
-       - 0.843 to 0.996 ns
-       - 0.581 to 0.683 ns
+       - 0.980 to 1.175 ns
+       - 0.630 to 0.752 ns
+       - 0.436 to 0.514 ns
 
 - ``core_rst_n`` may be asserted and released at any time. It is released
   inside the block through a two-stage synchronizer.

@@ -2,11 +2,15 @@ Hand-off views of both revisions
 ================================
 
 ``make handoff`` and ``make eco-handoff`` on the routed databases of the
-closing run ``signoff_release`` (commit f962692, in its clean clone) write
-one extraction, then the timing model of each corner in a session of its
-own, the abstract and the netlist. The LEF and Liberty views are committed
-in ``handoff/base/`` and ``handoff/ring_down/``. The large files are rebuilt
-by the same commands.
+closing run ``signoff_release11`` (flow commit 9d0fcf0 for the base,
+e3a6e0b for the ring-down ECO, in the first clone) write one extraction,
+then the timing model of each corner in a session of its own, the abstract
+and the netlist. The LEF and Liberty views are committed in
+``handoff/base/`` and ``handoff/ring_down/``, and sign-off's ``rebuilt``
+check compares them with the ones ``make signoff`` writes. The second clone
+wrote byte-identical LEF, Liberty and netlist views. The GDS checksum
+covers the library and cell write dates, so it changes from one build to
+the next, while its records do not (``scripts/compare_builds.sh``).
 
 Base revision
 -------------
@@ -18,23 +22,24 @@ Base revision
      - bytes
      - SHA-256
    * - ``volume_assembler.gds``
-     - 70,214,926
-     - ``bd843bf4b2e75c339e5b6a3961b0a246e8b9ddddc4ae6e94d865175d21159727``
+     - 69,924,282
+     - ``6ddb9447ee1e8d7231b507aa439776ea1f75246ea87cf7cff8b7b594d5017812``
    * - ``volume_assembler.v``
-     - 15,061,694
-     - ``b63deb850de0285b535938a0583c61e9c47737af0a2e2db20101c1450b6a4ce8``
+     - 15,024,175
+     - ``f7939fb0f4db8d6984fa3a62010c1ba9749e78fd61fff86e962f1d4b25eb70b0``
    * - ``volume_assembler_slow.spef``
-     - 50,826,136
-     - ``ba085a265f02d3b73012d1c9da398ac26b36b4463b8902943e46e98cccdf75c6``
+     - 51,052,126
+     - ``4096c3f036b28f298166a3957e71b5b3b099e3230a4e7a3e397e3064d5d58693``
    * - ``volume_assembler_typ.spef``
-     - 50,826,133
-     - ``f8abe4ff151bf1a8008f6556e3704d8956a890633d3a4097997c402de2663ff3``
+     - 51,052,123
+     - ``15e699198ce63e57c8664f8309e2e89eebfd6797ef2de60f22c97b80586da4b9``
    * - ``volume_assembler_fast.spef``
-     - 50,826,136
-     - ``8535b724d2437d0c4a9a8c4e4f92ddf34664c8400dcc047d89068e0a96fc9375``
+     - 51,052,126
+     - ``58439a3cf6a8adf3ff5fbdda4dcc8ffa13cf313539ed66c251b3f891086084a9``
 
 Clock insertion delay at the clock pins, from the timing models (rising
-edge, ``min_clock_tree_path`` to ``max_clock_tree_path``, ns):
+edge, ``min_clock_tree_path`` to ``max_clock_tree_path``, ns). Release 1.0
+read 1.776 to 2.889 ns for ``core_clk`` at slow.
 
 .. list-table::
    :header-rows: 1
@@ -44,19 +49,16 @@ edge, ``min_clock_tree_path`` to ``max_clock_tree_path``, ns):
      - typical
      - fast
    * - ``core_clk``
-     - 1.776 to 2.889
-     - 1.208 to 1.849
-     - 0.870 to 1.289
+     - 1.264 to 1.965
+     - 0.810 to 1.280
+     - 0.557 to 0.893
    * - ``fabric_clk``
-     - 1.285 to 1.554
-     - 0.840 to 0.991
-     - 0.579 to 0.680
+     - 0.959 to 1.112
+     - 0.617 to 0.715
+     - 0.429 to 0.491
 
 Ring-down revision
 ------------------
-
-``make eco-handoff`` took 1 min 26 s, on the extraction of the revision's own
-routed database.
 
 .. list-table::
    :header-rows: 1
@@ -65,20 +67,20 @@ routed database.
      - bytes
      - SHA-256
    * - ``volume_assembler.gds``
-     - 70,495,626
-     - ``585cbe90a981b6c1e4d15a8463ab6f2e9f255a86dfd51ffd391fb41b70443f33``
+     - 70,237,442
+     - ``832e44dd8daa67dbcf97651ef339f9789a89ec3824a3a6da2da4399003422294``
    * - ``volume_assembler.v``
-     - 15,082,202
-     - ``a67e70ee1eeb011e89dfd1408afb03711bb51c5d892ae827fc144fca8179ffa4``
+     - 15,045,618
+     - ``18d24c7812ef1798cbc84d2b950d6d0755cf80a19925d2c473c995997faf96b6``
    * - ``volume_assembler_slow.spef``
-     - 51,113,861
-     - ``550fbaec0f33792f974db137f1313ac6b187afebdde15b254382ddd9e76d36eb``
+     - 51,358,218
+     - ``8ae749b337cf3eb7ccbdd068b9b5b2f0ad8ce0c84798151ffb209a4bc367d548``
    * - ``volume_assembler_typ.spef``
-     - 51,113,858
-     - ``cc5b40d72af3d15a796a905949808f79338ca45bc346c23313891a7046d4364b``
+     - 51,358,215
+     - ``6e20eee695a6d8408b064882848f66033398ba9a5efc7a108ed4d24ec465812a``
    * - ``volume_assembler_fast.spef``
-     - 51,113,861
-     - ``79029f17a02262079f9cc462d5acd41e8c725053ff344232e52390127086ae67``
+     - 51,358,218
+     - ``03e96626e99ba09dcade6623a35742ae34622f5e8c87812ae8e5b5aa15cbdca0``
 
 Clock insertion delay at the clock pins (rising edge, ns):
 
@@ -90,14 +92,15 @@ Clock insertion delay at the clock pins (rising edge, ns):
      - typical
      - fast
    * - ``core_clk``
-     - 1.778 to 2.891
-     - 1.210 to 1.850
-     - 0.871 to 1.290
+     - 1.264 to 1.965
+     - 0.811 to 1.280
+     - 0.557 to 0.893
    * - ``fabric_clk``
-     - 1.289 to 1.562
-     - 0.843 to 0.996
-     - 0.581 to 0.683
+     - 0.980 to 1.175
+     - 0.630 to 0.752
+     - 0.436 to 0.514
 
-The ring-down revision's latest ``core_clk`` sink is 2 ps later than the
-base's at slow: its 27 new registers hang on existing leaves, whose loads
-grew.
+The ring-down revision's latest ``fabric_clk`` sink is 63 ps later than the
+base's at slow: five of its new registers hang on the fabric clock's few
+ungated leaves, some of them on a leaf of another place in the register
+file.
