@@ -104,3 +104,41 @@ post-route stage of both read +0.254 ns setup at slow and +0.021 ns hold
 at fast after its second round.
 Sign-off was not run on these builds, whose clock stage was replaced next
 (``runs/clock_plan.rst``).
+
+Closing build of release 1.1
+----------------------------
+
+The closing build (``runs/signoff_release11.rst``, build 3) was made the
+same way in two clones, ``pairB/first`` and ``pairB/other/path/second``.
+The first built 3eb00e8 from a clean start and the second 45e0521, whose
+stages before the clock tree have the same inputs. Both restarted at the
+clock stage at ed6621a and ran the ring-down ECO of e3a6e0b on their own
+bases, side by side at seven threads. Every stage output, and the LEF,
+Liberty and netlist views of both revisions, came out the same::
+
+    output                     first            second           verdict
+    flow/1_synth.v             96dac62f4e4326ad 96dac62f4e4326ad same
+    flow/2_1_floorplan.odb     5235f01b0f7919c3 5235f01b0f7919c3 same
+    flow/2_2_scan.odb          105871e6343892f9 105871e6343892f9 same
+    flow/2_3_pdn.odb           fc5177330652e3f4 fc5177330652e3f4 same
+    flow/3_place.odb           2aa0a36a7fb2a699 2aa0a36a7fb2a699 same
+    flow/4_cts.odb             8f2fae6454273881 8f2fae6454273881 same
+    flow/5_1_grt.odb           b6b546c0241c3983 b6b546c0241c3983 same
+    flow/5_2_route.odb         f939176d1a3041f0 f939176d1a3041f0 same
+    flow/5_3_eco.odb           7f7997324e80e789 7f7997324e80e789 same
+    flow/5_4_eco.odb           b93adab8b58a3ac3 b93adab8b58a3ac3 same
+    flow/6_final.odb           c148aec735e9fd24 c148aec735e9fd24 same
+    flow/6_final.def           f47876836a73269d f47876836a73269d same
+    flow/6_final.v             f7939fb0f4db8d69 f7939fb0f4db8d69 same
+    flow/6_final.gds           a6e65627fb5dbb7f a6e65627fb5dbb7f same
+    flow_eco/1_synth.v         32addc7aa9713a30 32addc7aa9713a30 same
+    flow_eco/eco_patch.tcl     7f10e49edc357548 7f10e49edc357548 same
+    flow_eco/eco_route.odb     36a871bb7928a7e0 36a871bb7928a7e0 same
+    flow_eco/6_final.odb       c82a4135e43362c7 c82a4135e43362c7 same
+    flow_eco/6_final.def       99a915bfcac30231 99a915bfcac30231 same
+    flow_eco/6_final.gds       9aa94b096814216d 9aa94b096814216d same
+    compare_builds: PASS, every stage output is the same
+
+Not done: a single clean ``make signoff`` run from an empty build folder at
+the release commit. The closing build was judged in the first clone by the
+same steps, one after the other, as ``runs/signoff_release11.rst`` shows.

@@ -72,7 +72,7 @@ The rest of the base passed, against release 1.0 (``signoff_release``):
 Build 2 (45e0521)
 -----------------
 
-With leaves cut at 50 um the clock stage made 1,332 gate copies and 722
+With leaves cut at 50 um the clock stage made 1,332 clock gates and 722
 ungated leaves, against 907 and 500. The post-route stage read +0.424 ns
 setup and +0.034 ns hold after round 1, +0.426 ns and +0.036 ns after
 round 2, and no net with a pin off its route in either round's input. A
@@ -124,3 +124,76 @@ spare that changes clock only within 20 um of its new leaf (9d0fcf0).
    * - delay cells
      - 718
      - 1,039
+
+Build 3 (9d0fcf0 base, e3a6e0b ECO)
+-----------------------------------
+
+Both clones restarted at the clock stage from their own placed databases,
+which were equal, and gave the same stage outputs through the base's GDS,
+the ring-down ECO and every hand-off view (``scripts/compare_builds.sh``:
+PASS on all 20 outputs). The clock stage made 1,332 clock gates from 76 and 722
+ungated leaves, seven of them behind a buf_2. The post-route stage read
++0.495 ns setup and +0.048 ns hold after round 1 and +0.497 ns and
++0.048 ns after round 2, with no route island in either round's input.
+
+The first ECO on this base (9d0fcf0) failed the clock-pin slew on 12 pins
+(157 ps): in the dense register file a new flop placed at its leaf's centre
+was legalized 50 um away. The ECO now moves such a flop to the nearest leaf
+of its kind with room (e3a6e0b), which moved 9 of its 27 new flops.
+
+Sign-off of the base with ``--record`` passed every check but ``rebuilt``,
+whose views were committed next (8729e00)::
+
+    SIGNOFF FAIL volume_assembler (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, levels, faults, record
+    figures: setup_slack_ns=0.496019 hold_slack_ns=0.048254 ... clock_slew_ps=145.653 port_skew_ns=0.157504
+
+Own checks on the base: ``check-floorplan``, ``scan-sim`` (8 chains) and
+``xcheck`` pass. ``make targets`` fails on the own targets of release 1.1::
+
+    Clock core_clk: 6042 registers at 1.538 to 2.025 ns, 1266 clock gates at 1.434 to 1.778 ns, 14 SRAMs at 1.324 to 1.512 ns, skew 0.591 ns, insertion delay 2.025 ns
+    Clock fabric_clk: 224 registers at 1.015 to 1.168 ns, 66 clock gates at 0.878 to 0.903 ns, skew 0.290 ns, insertion delay 1.168 ns
+    Padding chains: 1 runs of two or more clock buffers or delay cells, 2 cells (1 of 2 cells), the longest from clock_cluster_core_clk_241
+    Delay cells: 1056
+    Clock core_clk: clock-pin slew up to 0.164 ns at typical over 7322 pins (u_plane_ring.MACRO[7].u_sram.u_macro/A_CLK)
+    Cell area: 841371.8 um2 of standard cells
+    Power: 94.538 mW, clock 12.394 mW
+
+The SRAM leads read 0.262 to 0.460 ns, 9 of 14 under 0.35 ns, port
+registers lie within 0.158 ns of their mean, and utilization is 54.24%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - build 3, base
+   * - setup, slow
+     - +0.248 ns
+     - +0.496 ns
+   * - hold, fast
+     - +0.030 ns
+     - +0.048 ns
+   * - cell area
+     - 869,453 um2
+     - 841,372 um2
+   * - utilization
+     - 54.62%
+     - 54.24%
+   * - power, clock power
+     - 99.33 mW, 17.09 mW
+     - 94.54 mW, 12.39 mW
+   * - core_clk insertion, slow
+     - 2.951 ns
+     - 2.025 ns
+   * - core_clk skew over registers (and gate pins)
+     - 1.041 ns (1.842 ns)
+     - 0.487 ns (0.591 ns)
+   * - port skew
+     - 0.285 ns
+     - 0.158 ns
+   * - delay cells
+     - 1,779
+     - 1,056
+   * - clock cells
+     - 2,957
+     - 2,454 (1,332 clock gates)
