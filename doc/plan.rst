@@ -548,18 +548,20 @@ Taps and pitch:
 
 Clusters and leaves:
 
-- A leaf holds at most 6 registers, so that the ring-down ECO can add two
-  flops to any leaf under the kit's fanout limit of 8. Leaves are cut from
+- A leaf holds at most 6 registers, so that the ring-down ECO can add a
+  flop to a leaf under the kit's fanout limit of 8. Leaves are cut from
   each gate's registers, and from the ungated registers of a clock, by
   halving the set along its wider side until every part fits.
-- A leaf spans at most 100 um (half-perimeter). Its driver is a one-strength
-  cell, which slows by about 0.07 ns for each 100 um of wire at slow, so a
-  part that is too wide is cut again at its largest gap, and an outlying
-  register gets a leaf of its own.
+- A leaf spans at most 50 um (half-perimeter). Its driver is a one-strength
+  cell, and on the routed block six registers over 70 to 100 um slewed
+  0.15 to 0.18 ns at typical, against 150 ps. A part that is too wide is cut
+  again at its largest gap, and an outlying register gets a leaf of its
+  own. An ungated leaf that a spare flop stretches past 50 um takes a
+  buf_2.
 - A clock gate with more registers than one leaf is split in the flow: each
   further leaf gets a copy of the gate (sg13g2_slgcp_1) on the same CLK,
   GATE and SCE nets. Gates have 30 to 510 registers, so the 76 gates of the
-  netlist become about 900 (907 in run ``plan3``). The copies of one gate
+  netlist become 1,332 at the 50 um span (run ``signoff_release11``). The copies of one gate
   share its enable and scan enable nets, which are buffered before setup
   repair.
 - Up to 8 leaf drivers, gated and ungated alike, share a cluster buffer, and
@@ -573,8 +575,8 @@ same load. With 80 ps of input slew and 0.02 pF of load the gate takes
 0.092 ns. Both rise by about 4.4 ns a picofarad of load, so gated registers
 stay 40 ps behind ungated ones at slow and 17 ps at fast, whatever the size
 of the leaf. At typical, 6 registers and 50 um of wire give a clock-pin slew
-of 0.11 ns behind either cell, and a full leaf of 100 um comes to the
-0.135 ns target.
+of 0.11 ns behind either cell. The ring-down ECO adds at most one flop to a
+leaf, and takes leaves under six loads first.
 
 Fast and slow corners track because every register path has the same cell
 at every level and, down to the tap, the same wire. What does not track is
@@ -665,7 +667,8 @@ is a Tcl script of the project that saves a database:
   buffering (SRAM input pins held to 0.5 ns of slew at slow) and hold
   delay cells chosen one by one on those parasitics (SRAM input pins held
   to 0.2 ns of hold slack, other endpoints to 30 ps), with unchanged cells
-  locked and only changed nets rerouted;
+  locked and only changed nets rerouted, and nets whose extraction shows a
+  pin off the route routed again;
 - fill, database, DEF and GDS.
 
 The flow's wire estimates use the technology LEF's cut resistance and the
