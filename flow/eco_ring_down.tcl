@@ -181,15 +181,50 @@ close $channel
 
 # LEGALIZATION
 # Every cell of the base, reused spares too, is locked, so only new cells
-# move.
-set unlocked {}
+# move. Around each new flop, which stands among its clock leaf's registers,
+# base logic cells within 12 um stay free, so that the flop is not pushed
+# out of a full row: in the register file one landed 71 um from its leaf
+# driver and six clock pins slewed 184 ps at typical. Clock cells, flops
+# and spares stay locked.
+set flop_sites {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {([dict exists $before_inst $name] || $name in $reused_spares) && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unlocked $inst
+    if {![dict exists $before_inst [$inst getName]] && [$inst getName] ni $reused_spares
+            && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+        lappend flop_sites [$inst getLocation]
     }
 }
+set reach [expr {12 * [$block getDbUnitsPerMicron]}]
+set unlocked {}
+set freed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([dict exists $before_inst $name] || $name in $reused_spares) || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    set free 0
+    if {[$inst findITerm CLK] eq "NULL" && ![string match spare_* $name] && ![[$inst getMaster] isBlock]} {
+        set clock_cell 0
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                set clock_cell 1
+            }
+        }
+        lassign [$inst getLocation] x y
+        foreach site $flop_sites {
+            if {!$clock_cell && abs($x - [lindex $site 0]) + abs($y - [lindex $site 1]) < $reach} {
+                set free 1
+                break
+            }
+        }
+    }
+    if {$free} {
+        incr freed
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+}
+puts "ECO: $freed base cells left free beside [llength $flop_sites] new flops"
 detailed_placement
 foreach inst $unlocked {
     $inst setPlacementStatus PLACED
