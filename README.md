@@ -13,157 +13,142 @@ port and register reference `doc/interface.rst`, and the integration notes
 
 ![routed layout](runs/routed.png)
 
-Routed layout of the base revision from the closing run `signoff_release`
-(commit f962692, `runs/routed.png`; the first layout, of a041d91, is
+Routed layout of the base revision from the closing run `signoff_release11`
+(flow commit 9d0fcf0, `runs/routed.png`; the planned clock tree is
+`runs/clock_plan3.png`, and the first layout, of a041d91, is
 `runs/routed_first.png`).
 
-## Release 1.0
+## Releases
 
-Release 1.1 is under way: the rebuild is repeatable (`runs/repeatable.rst`),
-and the clock stage builds a tree planned from the floorplan
-(`runs/clock_plan.rst`, `runs/signoff_release11.rst`). It is not signed off
-yet, and the figures below are release 1.0's.
+| release | commit | what changed | signed off by |
+|---|---|---|---|
+| 1.0 | 431ad84 | first hand-off of both revisions | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release.rst`) |
+| 1.1 | see below | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `signoff run --release` on both configurations, base `SIGNOFF PASS`; ring-down open (`runs/signoff_release11.rst`) |
 
+The repository holds no tags, so a release is named by its commit.
 
-Release 1.0 is commit 431ad84 (the repository holds no tags). Both revisions are signed
-off: `signoff run --release` on both configurations, from one clean clone
-checked out at 431ad84, ended in `SIGNOFF PASS`.
+## Release 1.1
 
-The build they judged is the closing run `signoff_release`
-(`runs/signoff_release.rst`), `make signoff`'s sequence in that clone: the
-base built to GDS, the ring-down revision made from its routed database by
-the ECO stage, and the project's own checks on each. The flow's inputs are
-those of f962692, which 431ad84 keeps. The clone's third build restarted at
-the post-route stage, whose script was the only input changed since its
-first build, and the sign-off runs with `--record` wrote
-`runs/signoff.csv`, which the release runs compared within 2%.
+Both revisions of release 1.1 are built by one repeatable flow and judged
+by `signoff run --release`. The flow's inputs are those of e3a6e0b (base
+stages as of 9d0fcf0); later commits change records and documents only.
 
-| revision | `signoff run --release` at 431ad84 | own checks |
+| revision | `signoff run --release` at see below | own checks |
 |---|---|---|
-| base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 29 checks passed | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails (own clock and utilization targets, below) |
-| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 30 checks passed | `check-eco-frozen`, `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
+| base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 30 checks passed | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails on the own clock, delay-cell and utilization targets below |
+| ring-down (`signoff/volume_assembler_eco.toml`) | not yet judged on its last ECO script (see Open) | `check-eco-frozen` (0 moved, 0 resized, 0.19% removed), `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
 
-`lock` was not applicable in the clone, which has no locked copy beside it;
-CI runs it on every landing.
+The build is repeatable. Two clean clones at different paths, side by side
+at the pinned seven threads, give byte-identical stage outputs from
+synthesis through `6_final.odb`, through the ring-down ECO and in the
+hand-off views, GDS write dates aside (`scripts/compare_builds.sh`,
+`runs/repeatable.rst`). The 0.2 ns noise of release 1.0 came from our own
+Tcl, which sorted database objects by their handles, that is by memory
+address.
 
-Closed: every check of the `signoff` command on both revisions, the
-die-area goal, the ring-down ECO with its equivalence proof and frozen
-items, and the hand-off views of both revisions (`handoff/base/`,
-`handoff/ring_down/`, `runs/handoff.rst`).
+The clock stage builds its own tree from the floorplan (`doc/plan.rst`,
+Clock tree; `runs/clock_plan.rst`): a trunk up the spine, three halvings per
+channel to 64 taps, cluster buffers, and leaves of at most six registers
+within 50 um behind a copy of their clock gate or a buf_1. It needs no
+padding. Against release 1.0 the base gives back 28,100 um2 of cell area
+and 4.8 mW of power, 4.7 mW of it in the clock network, and gains 0.25 ns
+of setup margin.
 
-Open: the project's own clock targets and utilization window, listed in
-`signoff/pending` under `targets` and `eco-targets` with their figures, and
-the delay-cell count (1,811 against about 300). The flow is not repeatable
-from a clean start: a second clean clone at the release commit read the
-post-route stage's setup 0.16 ns apart from the closing build with the
-same inputs, and its single `make signoff` command had not ended when
-this was committed (`runs/signoff_release.rst`, Repeatability). Sign-off
-does not check metal density, since the block has no metal fill.
+To build both revisions, their views and both judgements from a clean
+checkout:
 
-The kit's extra DRC decks, which sign-off leaves out above 10,000 cells,
-passed once on the base revision's closing layout (2 h 20 min); they were
-not run on the ring-down revision.
-
-To build both revisions and their views from a clean checkout:
-
-    make signoff                    # base to GDS, ring-down ECO, both sign-off runs, own checks
-    make handoff eco-handoff        # views in build/handoff/ and build/handoff_eco/
+    make signoff SIGNOFF_FLAGS=--release
 
 ## Targets and results
 
-Figures are from `signoff_release` (base revision, commit f962692) unless a
-row names another run; all runs are in `runs/runs.csv`.
+Figures are from the closing run `signoff_release11` (base revision, flow
+commit 9d0fcf0, built twice with the same outputs) unless a row says
+otherwise; all runs are in `runs/runs.csv`. Own targets are measured by
+`make targets` on the routed block with the flow's extraction at slow.
 
-| target | specification | measured | run (commit) |
+| target | specification | measured | run |
 |---|---|---|---|
-| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_release` bench (f962692) |
-| size | about 30,000 cells | 30,191 logic cells, 37,298 synthesized with buffers; size check passes | `signoff_release` (f962692) |
-| die area (locked goal) | at most 7,616,000 um2 | 7,615,977 um2 (goals pass) | `signoff_release` (f962692) |
-| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 | +0.248 ns (bank-select path, `MACRO[3]` into `bank_data[27]`) | `signoff_release` (f962692) |
-| hold, 50 ps, every corner and mode | slack >= 0 | +0.030 ns worst (fast), none failing | `signoff_release` (f962692) |
-| clock-pin slew at typical | at most 150 ps | 64.9 ps | `signoff_release` (f962692) |
-| port skew | within 0.5 ns of the mean (own target 0.4 ns) | 0.285 ns | `signoff_release` (f962692) |
-| electrical limits (SRAM pins included) | within Liberty limits | pass | `signoff_release` (f962692) |
-| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24) | `signoff_release` (f962692) |
-| static IR drop, power | 3% per rail | 0.16%, 99.3 mW (`ir`, `power`) | `signoff_release` (f962692) |
-| routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release` (f962692) |
-| coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.4% lines, 98.9% branches; 28 of 30, 16 of 20 | `signoff_release` (f962692) |
-| utilization | 52%, which fixes the outline at RTL freeze | **54.62% routed** (own window 52% +/- 2 fails) | `signoff_release` (f962692) |
-| clock tree (own targets, slow, routed) | skew 0.3 ns core_clk (SRAM clocks included), 0.2 ns fabric_clk; insertion 2.5 ns | **1.113 ns, 0.269 ns, 2.951 ns** | `signoff_release` (f962692) |
-| delay cells | about 300 | **1,811** (clock stage 636, route stage 345, post-route 726 + 104) | `signoff_release` (f962692) |
+| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_release11` bench |
+| size | about 30,000 cells | 30,191 logic cells, 37,298 synthesized with buffers; size check passes | `signoff_release11` |
+| die area (locked goal) | at most 7,616,000 um2 | 7,615,977 um2 (goals pass) | `signoff_release11` |
+| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 (own: at least release 1.0's +0.235 ns) | +0.496 ns | `signoff_release11` |
+| hold, 50 ps, every corner and mode | slack >= 0 | +0.048 ns worst (fast) | `signoff_release11` |
+| clock-pin slew at typical | at most 150 ps (own: 135 ps) | 145.7 ps at registers (sign-off); **164 ps** at an SRAM clock pin (own) | `signoff_release11` |
+| port skew | within 0.5 ns of the mean (own: 0.4 ns) | 0.158 ns | `signoff_release11` |
+| electrical limits (SRAM pins included) | within Liberty limits | pass | `signoff_release11` |
+| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24) | `signoff_release11` |
+| static IR drop, power | 3% per rail; own: power below release 1.0's 99.33 mW | 0.09%; 94.54 mW, of it clock 12.39 mW (17.09 in release 1.0) | `signoff_release11` |
+| routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release11` |
+| coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.4% lines, 98.9% branches; 28 of 30, 16 of 20 | `signoff_release11` |
+| cell area | own: below release 1.0's 869,453 um2 | 841,372 um2 | `signoff_release11` |
+| utilization | 52%, which fixes the outline; own window 52% +/- 2 | **54.24% routed** | `signoff_release11` |
+| core_clk skew (own) | 0.3 ns over registers and clock-gate pins | **0.591 ns** (registers alone 0.487 ns) | `signoff_release11` |
+| SRAM clock lead (own) | 0.45 +/- 0.1 ns ahead of each macro's capture registers | **0.262 to 0.460 ns**, 9 of 14 outside | `signoff_release11` |
+| fabric_clk skew (own) | 0.2 ns | **0.290 ns** | `signoff_release11` |
+| core_clk insertion delay (own) | 2.5 ns | 2.025 ns | `signoff_release11` |
+| padding and delay cells (own) | no padding chains; about 300 delay cells | **1 chain of 2 cells; 1,056 delay cells** | `signoff_release11` |
 
-The ring-down revision's figures are in `runs/signoff_release.rst` and
-`runs/eco_ring_down.rst`.
+The ring-down revision's figures are in `runs/signoff_release11.rst`.
 
 ## Status
 
 The RTL was frozen at commit a63900f (`doc/plan.rst`, RTL freeze). One
 change has been made since, at 7b82c71: the plane ring keeps one copy of
 its write-data registers per plane, so that each copy sits in the channel
-its macro row faces; a single copy drove six macros in three rows, and its
-nets climbed over the middle row (1.29 ns of slew on SRAM data pins in
-`signoff_fence`). The `rtl` and `equiv` checks pass on it in
-`signoff_release`.
+its macro row faces. The `rtl` and `equiv` checks pass on it.
 
 Closed:
 
 - Full-size RTL of every unit with the reference model, and a self-checking
   bench of twelve runs that passes on the RTL and checks the SRAM pin rules
   of `doc/plan.rst` on all fourteen macros through the macro models in
-  `tb/sram_models.sv` (`runs/mutants.rst`). Review rows D4 and D5 of
-  `doc/design_review.rst` name the runs that cover them.
+  `tb/sram_models.sv` (`runs/mutants.rst`). The bench and `tests/cases/`
+  are locked from release 1.1.
 - Constraints for the `func` and `shift` modes, and the flow from synthesis
   to a routed GDS on the planned floorplan, with eight scan chains, the
   Metal5 macro grid and the ECO spares.
-- The clock stage builds the tree from strong root buffers beside the pins,
-  without the tree builder's insertion-delay padding, moves gated branches
-  and the SRAM clocks by arrival, and pads early subtrees
-  (`runs/clock_tree.rst`). No later stage sizes or buffers a clock net.
-- The post-route stage reads the SDC after the SPEF, as sign-off does
-  (`runs/eco.rst`). On the closing flow it also buffers SRAM outputs whose
-  net reads over 45 fF (six profile-macro outputs, one at 64.7 fF against
-  the table's 64 fF), counts SRAM input drivers as heavy from 0.4 ns at
-  slow, and puts a buffer beside a gate pin whose antenna ratio diodes
-  could not mend (`runs/signoff_release.rst`).
+- A repeatable flow: every stage at seven threads, object lists sorted by
+  name (`flow/order.tcl`), the ECO scripts free of hash and path order.
+- The planned clock tree, with its review rows C1 to C7
+  (`doc/design_review.rst`). No later stage sizes or buffers a clock net.
+- The post-route stage repairs on the extraction, and reroutes a net that
+  the extraction shows with a pin off its route; the build stops if one is
+  left (`flow/spef_islands.py`).
+- The ring-down ECO on the new tree: gate copies count as their gate, each
+  new flop joins a leaf under six loads and stands among its registers, and
+  the frozen table names no cell of the tree (`runs/signoff_release11.rst`).
+- Hand-off views of both revisions, committed in `handoff/base/` and
+  `handoff/ring_down/` and compared with the rebuilt ones by sign-off's
+  `rebuilt` check (`runs/handoff.rst`).
 - The project's own checks: scan shift through all eight chains (`make
   scan-sim`), the four-state reset check (`make xcheck`), the floorplan and
-  scan targets (`make check-floorplan`), and `make targets`, which measures
-  the clock targets on the routed block with the flow's extraction. Each
-  has a ring-down counterpart (`eco-scan-sim`, `eco-xcheck`,
-  `eco-targets`, `check-eco-frozen`).
+  scan targets (`make check-floorplan`), the build comparison
+  (`scripts/compare_builds.sh`), and `make targets`, which measures the
+  clock, cell and power targets of release 1.1 on the routed block. Each
+  has a ring-down counterpart where it applies (`eco-scan-sim`,
+  `eco-xcheck`, `eco-targets`, `check-eco-frozen`).
 
 Open:
 
-- The clock targets (`signoff_release`, routed, slow): core_clk skew
-  1.113 ns against 0.3 ns (the SRAM clocks are meant to lead by 0.45 ns,
-  which a target counting SRAM clock pins with the registers cannot
-  allow), insertion delay 2.951 ns against 2.5 ns, fabric skew 0.269 ns
-  against 0.2 ns. The tree builder's own tree spreads its leaves over about
-  0.65 ns, and buffer chains balanced at slow are not balanced at fast.
-- Delay cells: 1,811 against about 300. The route stage adds 345 of them
-  with a margin on placement estimates at endpoints that already meet
-  hold; the post-route stage, which reads the extraction, would serve with
-  less.
-- Utilization of the routed block, 54.62%, is outside the own window of
-  52% +/- 2 points. The 256 write-data register copies, the padding
-  buffers and the delay cells all add to it; the outline is fixed.
-- The antenna-buffer step of the post-route stage did not run in the
-  closing build, since the diode rounds left no violation; it has not been
-  exercised on a routed block.
-
-Ring-down revision:
-
-- Specified in `doc/plan.rst` and `doc/interface.rst` (the `RING_DOWN`
-  register, ID 0x56410101), modelled in `model/` with its own cases, and
-  written as `eco/ring_down.patch`, which `make eco-rtl` applies to a copy
-  of `rtl/`. Its bench (`tb/ring_down_tb.sv`, `eco/design.json`) meets the
-  mutant bars on its own, as a release run requires (`runs/mutants.rst`).
-- The ECO stage (`flow/eco_ring_down.tcl`, `make eco-ring-down-gds`) copies
-  the changed cones into the base's routed database on spares and new
-  cells, stitches the new flops into existing clock leaves and scan chains,
-  and reroutes the changed nets only. On the closing base it added 233
-  cells, moved or resized none of the base's, and rerouted 496 nets
-  (`runs/eco_ring_down.rst`).
+- The own targets in bold above, listed in `signoff/pending` under
+  `targets` and `eco-targets`. They were missed after three tree plans and
+  two leaf fixes. A gate pin leads its own registers by the leaf stage (0.1
+  to 0.3 ns behind a one-strength gate), which no tree of this shape can
+  hide from a skew taken over both; leaves of one or two registers, cut off
+  by the 50 um span, arrive early; the SRAM clocks hang one level above the
+  taps and lead by 0.26 to 0.46 ns instead of 0.45; and the SRAM input
+  hold, 1.0 ns after `A_CLK` at slow (review row C6), still takes most of
+  the delay cells. The gate copies (1,332 for 76 gates) keep utilization
+  0.24 points above the window.
+- The ring-down revision: the ECO of e3a6e0b failed sign-off's clock-pin
+  slew on 6 pins (184 ps at typical against 150 ps), where a new flop in the
+  dense register file was legalized 71 um from its leaf driver. The ECO of
+  48f6fec leaves the base's logic cells beside each new flop free during
+  legalization; its sign-off was under way when this was written.
+- The kit's extra DRC decks were not run on either closing GDS: they take
+  about 2 h 20 min a revision on one core, and were stopped when the
+  closing layout moved on. They passed once on release 1.0's base layout.
+- Sign-off does not check metal density, since the block has no metal fill.
 
 ## Building and testing
 
@@ -177,12 +162,15 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both revisions, and the flow through placement with `signoff --early` and the floorplan check |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make gds` | every stage on to the routed database and GDS, with two post-route repair rounds (`ECO_ROUNDS=1` for one) |
-| `make signoff` | both revisions from a clean checkout: the base to GDS, the ring-down ECO on it, both sign-off runs and the project's own checks on each (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | both revisions from a clean checkout: the base to GDS, the ring-down ECO on it, the hand-off views of both, both sign-off runs and the project's own checks on each (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make handoff` | GDS, LEF abstract, netlist, Liberty and SPEF per corner, and SDC |
 | `make eco-rtl` | the ring-down revision's RTL: `rtl/` with `eco/ring_down.patch` applied, in `build/eco/rtl/` |
 | `make eco-ring-down-gds` | the ring-down ECO on the base revision's routed database, into `build/flow_eco/` |
 | `make eco-handoff` | the ring-down revision's views, into `build/handoff_eco/` |
+| `scripts/compare_builds.sh A B` | compares two build folders of one commit stage by stage and names the first object that differs |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
+Every stage runs at seven threads (`THREADS` in the Makefile), so that a
+rebuild repeats and two builds fit side by side on a 15-core machine.
 `build/` is not committed. Make it a link to a cache folder before a long
 run.
