@@ -14,16 +14,16 @@ volume_assembler,synth_cells,37298
 volume_assembler,timed_endpoints,32459
 volume_assembler,wire_length_um,4.1593e+06
 volume_assembler_eco,bench_slice_cycles,262140
-volume_assembler_eco,cell_area_um2,872119
+volume_assembler_eco,cell_area_um2,844268
 volume_assembler_eco,core_area_um2,7.4938e+06
 volume_assembler_eco,die_area_um2,7.61598e+06
-volume_assembler_eco,excepted_endpoints,3116
+volume_assembler_eco,excepted_endpoints,3102
 volume_assembler_eco,exceptions,18
-volume_assembler_eco,hold_slack_ns,0.029809
+volume_assembler_eco,hold_slack_ns,0.048269
 volume_assembler_eco,max_delays_ns,75
 volume_assembler_eco,period_ns,10
-volume_assembler_eco,power_mw,99.0075
-volume_assembler_eco,setup_slack_ns,0.248139
+volume_assembler_eco,power_mw,94.2384
+volume_assembler_eco,setup_slack_ns,0.495545
 volume_assembler_eco,synth_cells,37462
-volume_assembler_eco,timed_endpoints,30106
-volume_assembler_eco,wire_length_um,4.2263e+06
+volume_assembler_eco,timed_endpoints,32611
+volume_assembler_eco,wire_length_um,4.18323e+06
