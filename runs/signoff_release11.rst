@@ -197,3 +197,54 @@ registers lie within 0.158 ns of their mean, and utilization is 54.24%.
    * - clock cells
      - 2,957
      - 2,454 (1,332 clock gates)
+
+Ring-down revision
+------------------
+
+The ECO of e3a6e0b passed every check of a ``--record`` run but
+``clocks``: a flop that it moved to a nearer leaf still stood 71 um from the
+leaf's gate copy, in the dense register file, and six clock pins slewed
+184 ps at typical. The ECO of 48f6fec leaves base logic cells within 12 um
+of each new flop free during legalization (92 free, 67 moved, clock cells,
+flops and spares locked), so that the flop keeps its place among its leaf's
+registers. Its ``runs/signoff.csv`` rows are those of the e3a6e0b run,
+whose figures the release run then compared within 2%.
+
+The ECO of 48f6fec, run in the second clone on its copy of the closing base:
+
+- 234 new cells and 18 reused spares, 7 new flops moved to a nearer leaf,
+  628 nets rerouted;
+- ``check-eco-frozen``: 67 moved, 0 resized, 91 removed of 48,776
+  instances (0.32%, at most 1%), macros, grid and clock nets unchanged;
+- ``eco-scan-sim`` (8 chains) and ``eco-xcheck`` (ID 0x56410101) pass.
+- ``signoff run signoff/volume_assembler_eco.toml --release`` there::
+
+      PASS  rebuilt      4 of 4 items passed, 0 s
+      PASS  clocks       16 of 16 items passed, 248 s
+      PASS  frozen       6 of 6 items passed, 272 s
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS volume_assembler_eco: 31 passed; not applicable: lock, levels, faults
+
+- ``make eco-targets`` fails on the same own targets as the base:
+  core_clk skew 0.591 ns, fabric_clk skew 0.284 ns, 8 SRAM leads outside
+  the window, 1,110 delay cells, utilization 54.28%, clock-pin slew
+  0.164 ns on an SRAM pin; insertion 2.025 ns, cell area 844,268 um2 and
+  power 94.24 mW (release 1.0: 872,119 um2 and 99.01 mW) meet theirs.
+
+Release runs
+------------
+
+``signoff run signoff/volume_assembler.toml --release`` in the first clone
+(checked out at e3a6e0b, with the base rows of ``runs/signoff.csv`` and the
+base views committed)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler: 30 passed; not applicable: lock, frozen, levels, faults
+
+and the ring-down run above, in the second clone at 3167f2a. ``lock`` was
+not applicable in the clones, which have no locked copy beside them; CI
+runs it on every landing.
+
+Not run: the kit's extra DRC decks on either closing GDS (about 2 h 20 min
+a revision on one core). A run on the base was started with the closing
+layout of 9d0fcf0 and stopped when the ECO moved on.
