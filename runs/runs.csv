@@ -29,3 +29,5 @@ repeatable_pair,db35ec6,ECO on GDS,0.254,,,0.021,0,0,,,two clean clones at diffe
 clock_plan3,3eb00e8,global route,0.514,,,0.058,0,,782335,,planned clock tree (64 taps and gate copies); skew over registers and gates 0.531 ns; insertion 2.382 ns; clock power 8.9 mW at slow on placement estimates; see runs/clock_plan.rst
 signoff_release11_1,3eb00e8,sign-off,0.504,,,0.070,0,0,818285,53.94,planned tree; FAIL: clocks (clock-pin slew 178 ps at typical on 70 to 100 um leaves) and parasitics (diode stub off its route on plane_write_even[5]); see runs/signoff_release11.rst
 signoff_release11_2,45e0521,sign-off,0.426,,,0.036,0,0,840835,54.24,leaves cut at 50 um; post-route islands rerouted; FAIL: clocks (159 ps on two leaves stretched by spare swaps); ECO FAIL: clocks (171 ps); see runs/signoff_release11.rst
+signoff_release11,9d0fcf0,sign-off,0.496,,,0.048,0,0,841372,54.24,closing base (leaves of 50 um; buf_2 on stretched leaves); --record then --release SIGNOFF PASS; own targets fail (skew 0.591 ns; SRAM leads; 1056 delay cells; utilization 54.24%); see runs/signoff_release11.rst
+signoff_release11_eco,48f6fec,ECO sign-off,0.496,,,0.048,0,0,844268,54.28,ring-down ECO on the closing base (234 new cells; 67 base cells moved; 628 nets rerouted); --release SIGNOFF PASS; own targets fail as on the base; see runs/signoff_release11.rst

@@ -246,5 +246,5 @@ not applicable in the clones, which have no locked copy beside them; CI
 runs it on every landing.
 
 Not run: the kit's extra DRC decks on either closing GDS (about 2 h 20 min
-a revision on one core). A run on the base was started with the closing
-layout of 9d0fcf0 and stopped when the ECO moved on.
+a revision on one core). A run on the closing base GDS was started and
+stopped after 18 minutes, because it could not end within the session.

@@ -23,20 +23,24 @@ Routed layout of the base revision from the closing run `signoff_release11`
 | release | commit | what changed | signed off by |
 |---|---|---|---|
 | 1.0 | 431ad84 | first hand-off of both revisions | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release.rst`) |
-| 1.1 | see below | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `signoff run --release` on both configurations, base `SIGNOFF PASS`; ring-down open (`runs/signoff_release11.rst`) |
+| 1.1 | flow inputs of 48f6fec, records in the commits after it | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release11.rst`) |
 
 The repository holds no tags, so a release is named by its commit.
 
 ## Release 1.1
 
 Both revisions of release 1.1 are built by one repeatable flow and judged
-by `signoff run --release`. The flow's inputs are those of e3a6e0b (base
-stages as of 9d0fcf0); later commits change records and documents only.
+by `signoff run --release`, which ended in `SIGNOFF PASS` on both. The
+base was judged in the first clone of the closing build (checked out at
+e3a6e0b, whose base stages are those of 9d0fcf0 and 48f6fec), and the
+ring-down revision in the second clone on the ECO of 48f6fec (checked out
+at 3167f2a). Commits after 48f6fec change records and documents only
+(`runs/signoff_release11.rst`).
 
-| revision | `signoff run --release` at see below | own checks |
+| revision | `signoff run --release` | own checks |
 |---|---|---|
 | base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 30 checks passed | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails on the own clock, delay-cell and utilization targets below |
-| ring-down (`signoff/volume_assembler_eco.toml`) | not yet judged on its last ECO script (see Open) | `check-eco-frozen` (0 moved, 0 resized, 0.19% removed), `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
+| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 31 checks passed | `check-eco-frozen` (67 moved, 0 resized, 0.32% of instances), `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
 
 The build is repeatable. Two clean clones at different paths, side by side
 at the pinned seven threads, give byte-identical stage outputs from
@@ -140,14 +144,14 @@ Open:
   hold, 1.0 ns after `A_CLK` at slow (review row C6), still takes most of
   the delay cells. The gate copies (1,332 for 76 gates) keep utilization
   0.24 points above the window.
-- The ring-down revision: the ECO of e3a6e0b failed sign-off's clock-pin
-  slew on 6 pins (184 ps at typical against 150 ps), where a new flop in the
-  dense register file was legalized 71 um from its leaf driver. The ECO of
-  48f6fec leaves the base's logic cells beside each new flop free during
-  legalization; its sign-off was under way when this was written.
 - The kit's extra DRC decks were not run on either closing GDS: they take
-  about 2 h 20 min a revision on one core, and were stopped when the
-  closing layout moved on. They passed once on release 1.0's base layout.
+  about 2 h 20 min a revision on one core, and a run on the base was
+  stopped because it could not end within the session. They passed once on
+  release 1.0's base layout.
+- A single clean `make signoff SIGNOFF_FLAGS=--release` has not been seen
+  to end at the release commit. The closing build ran its steps one after
+  the other in two clones, restarting at the clock stage after leaf fixes,
+  and the two clones' outputs were compared (`runs/repeatable.rst`).
 - Sign-off does not check metal density, since the block has no metal fill.
 
 ## Building and testing
