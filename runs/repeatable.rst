@@ -139,6 +139,9 @@ Liberty and netlist views of both revisions, came out the same::
     flow_eco/6_final.gds       9aa94b096814216d 9aa94b096814216d same
     compare_builds: PASS, every stage output is the same
 
+The ECO of 48f6fec, the last change to its script, ran in the second
+clone only, so its outputs have not been compared.
+
 Not done: a single clean ``make signoff`` run from an empty build folder at
 the release commit. The closing build was judged in the first clone by the
 same steps, one after the other, as ``runs/signoff_release11.rst`` shows.

@@ -46,7 +46,8 @@ The build is repeatable. Two clean clones at different paths, side by side
 at the pinned seven threads, give byte-identical stage outputs from
 synthesis through `6_final.odb`, through the ring-down ECO and in the
 hand-off views, GDS write dates aside (`scripts/compare_builds.sh`,
-`runs/repeatable.rst`). The 0.2 ns noise of release 1.0 came from our own
+`runs/repeatable.rst`). The ring-down ECO's last script (48f6fec) was run
+in one clone only; its previous version gave the same outputs in both. The 0.2 ns noise of release 1.0 came from our own
 Tcl, which sorted database objects by their handles, that is by memory
 address.
 
