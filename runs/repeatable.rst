@@ -140,8 +140,46 @@ Liberty and netlist views of both revisions, came out the same::
     compare_builds: PASS, every stage output is the same
 
 The ECO of 48f6fec, the last change to its script, ran in the second
-clone only, so its outputs have not been compared.
+clone only here; the release commit's clean run below compares it.
 
-Not done: a single clean ``make signoff`` run from an empty build folder at
-the release commit. The closing build was judged in the first clone by the
-same steps, one after the other, as ``runs/signoff_release11.rst`` shows.
+Release commit, clean run
+-------------------------
+
+The release commit 0edf4e9 (flow inputs of 48f6fec) was cloned twice, to
+``s16/A/main`` and ``s16/deep/other/path/relB``, each with an empty build
+folder. The first ran ``make signoff SIGNOFF_FLAGS=--release``
+(``runs/signoff_release11.rst``, Clean release run), the second ``make gds
+eco-rtl eco-ring-down-gds handoff eco-handoff``, side by side at seven
+threads. The second took 87 minutes, the first 116 minutes with both
+sign-off runs and the own checks::
+
+    output                     first            second           verdict
+    flow/1_synth.v             96dac62f4e4326ad 96dac62f4e4326ad same
+    flow/2_1_floorplan.odb     5235f01b0f7919c3 5235f01b0f7919c3 same
+    flow/2_2_scan.odb          105871e6343892f9 105871e6343892f9 same
+    flow/2_3_pdn.odb           fc5177330652e3f4 fc5177330652e3f4 same
+    flow/3_place.odb           2aa0a36a7fb2a699 2aa0a36a7fb2a699 same
+    flow/4_cts.odb             8f2fae6454273881 8f2fae6454273881 same
+    flow/5_1_grt.odb           b6b546c0241c3983 b6b546c0241c3983 same
+    flow/5_2_route.odb         f939176d1a3041f0 f939176d1a3041f0 same
+    flow/5_3_eco.odb           7f7997324e80e789 7f7997324e80e789 same
+    flow/5_4_eco.odb           b93adab8b58a3ac3 b93adab8b58a3ac3 same
+    flow/6_final.odb           c148aec735e9fd24 c148aec735e9fd24 same
+    flow/6_final.def           f47876836a73269d f47876836a73269d same
+    flow/6_final.v             f7939fb0f4db8d69 f7939fb0f4db8d69 same
+    flow/6_final.gds           a6e65627fb5dbb7f a6e65627fb5dbb7f same
+    flow_eco/1_synth.v         32addc7aa9713a30 32addc7aa9713a30 same
+    flow_eco/eco_patch.tcl     7f10e49edc357548 7f10e49edc357548 same
+    flow_eco/eco_route.odb     6d92f2735c87a8d3 6d92f2735c87a8d3 same
+    flow_eco/6_final.odb       6eac5ae8223e1337 6eac5ae8223e1337 same
+    flow_eco/6_final.def       d33eca7af72d9bea d33eca7af72d9bea same
+    flow_eco/6_final.gds       a4ec48554cccd853 a4ec48554cccd853 same
+    compare_builds: PASS, every stage output is the same
+
+Every base output equals the closing build's above, and the ECO outputs
+equal those of the 48f6fec ECO in ``pairB/other/path/second``
+(``compare_builds.sh`` between ``s16/A/main`` and that clone: PASS on all
+20 outputs). In the hand-off views of both revisions (``build/handoff`` and
+``build/handoff_eco``) the LEF, Liberty, netlist and SDC files were
+byte-identical between the two clones; the SPEF files differed only in
+their ``*DATE`` line and the GDS only in its write dates.

@@ -158,7 +158,7 @@ Own checks on the base: ``check-floorplan``, ``scan-sim`` (8 chains) and
     Cell area: 841371.8 um2 of standard cells
     Power: 94.538 mW, clock 12.394 mW
 
-The SRAM leads read 0.262 to 0.460 ns, 9 of 14 under 0.35 ns, port
+The SRAM leads read 0.262 to 0.460 ns, 8 of 14 under 0.35 ns, port
 registers lie within 0.158 ns of their mean, and utilization is 54.24%.
 
 .. list-table::
@@ -228,7 +228,8 @@ The ECO of 48f6fec, run in the second clone on its copy of the closing base:
 - ``make eco-targets`` fails on the same own targets as the base:
   core_clk skew 0.591 ns, fabric_clk skew 0.284 ns, 8 SRAM leads outside
   the window, 1,110 delay cells, utilization 54.28%, clock-pin slew
-  0.164 ns on an SRAM pin; insertion 2.025 ns, cell area 844,268 um2 and
+  0.164 ns on an SRAM pin and 0.141 ns on a fabric_clk register; insertion
+  2.025 ns, cell area 844,268 um2 and
   power 94.24 mW (release 1.0: 872,119 um2 and 99.01 mW) meet theirs.
 
 Release runs
@@ -245,6 +246,42 @@ and the ring-down run above, in the second clone at 3167f2a. ``lock`` was
 not applicable in the clones, which have no locked copy beside them; CI
 runs it on every landing.
 
-Not run: the kit's extra DRC decks on either closing GDS (about 2 h 20 min
-a revision on one core). A run on the closing base GDS was started and
-stopped after 18 minutes, because it could not end within the session.
+Clean release run
+-----------------
+
+A clean clone of the release commit 0edf4e9 (flow inputs of 48f6fec), at
+``s16/A/main`` with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` from start to end in 116 minutes at seven
+threads, beside a second clean clone that built the same outputs
+(``runs/repeatable.rst``, Release commit, clean run). Every stage output
+equals that of the closing build above, and the ring-down outputs equal
+those of the 48f6fec ECO. Both judgements::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler: 30 passed; not applicable: lock, frozen, levels, faults
+    figures: ... cell_area_um2=8.4137e+05 ... power_mw=94.538 ... setup_slack_ns=0.49602 hold_slack_ns=0.048254 ...
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 309 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler_eco: 31 passed; not applicable: lock, levels, faults
+    figures: ... cell_area_um2=8.4427e+05 ... power_mw=94.239 ... setup_slack_ns=0.49578 hold_slack_ns=0.048266 ...
+
+``lock`` was not applicable, since the clone has no locked copy beside it.
+The own checks then ran: ``check-floorplan``, ``scan-sim`` (8 chains),
+``xcheck``, ``check-eco-frozen`` (67 moved, 0 resized, 91 removed of 48,776,
+0.32%), ``eco-scan-sim`` (8 chains) and ``eco-xcheck`` (ID 0x56410101)
+pass; ``targets`` and ``eco-targets`` fail on the own targets listed in
+``signoff/pending``, with the figures of the closing build: core_clk skew
+0.591 ns, SRAM leads 0.262 to 0.460 ns with 8 of 14 outside 0.45 +/- 0.1,
+fabric_clk skew 0.290 ns (ring-down 0.284), one padding chain, 1,056
+delay cells (ring-down 1,110), clock-pin slew 0.164 ns at typical on an
+SRAM pin, and on the ring-down revision also 0.141 ns on a fabric_clk
+register, utilization 54.24% (54.28%). ``make signoff`` therefore exits
+with an error from ``targets``, after both ``SIGNOFF PASS`` verdicts.
+
+The ring-down rows of ``runs/signoff.csv`` were then recorded again by
+``signoff run signoff/volume_assembler_eco.toml --record`` in the second
+clone, on its ECO of 48f6fec; the base rows were recorded on the same base
+outputs earlier.

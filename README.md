@@ -23,33 +23,34 @@ Routed layout of the base revision from the closing run `signoff_release11`
 | release | commit | what changed | signed off by |
 |---|---|---|---|
 | 1.0 | 431ad84 | first hand-off of both revisions | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release.rst`) |
-| 1.1 | flow inputs of 48f6fec, records in the commits after it | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release11.rst`) |
+| 1.1 | 0edf4e9 (flow inputs of 48f6fec; records in the commits after it) | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 0edf4e9: `SIGNOFF PASS` on both configurations (`runs/signoff_release11.rst`, Clean release run) |
 
 The repository holds no tags, so a release is named by its commit.
 
 ## Release 1.1
 
 Both revisions of release 1.1 are built by one repeatable flow and judged
-by `signoff run --release`, which ended in `SIGNOFF PASS` on both. The
-base was judged in the first clone of the closing build (checked out at
-e3a6e0b, whose base stages are those of 9d0fcf0 and 48f6fec), and the
-ring-down revision in the second clone on the ECO of 48f6fec (checked out
-at 3167f2a). Commits after 48f6fec change records and documents only
-(`runs/signoff_release11.rst`).
+by `signoff run --release`. A clean clone of the release commit 0edf4e9,
+with an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`
+from start to end in 116 minutes at seven threads; both judgements ended
+in `SIGNOFF PASS` (`runs/signoff_release11.rst`, Clean release run).
+Commits after 0edf4e9 change records and documents only.
 
 | revision | `signoff run --release` | own checks |
 |---|---|---|
 | base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 30 checks passed | `check-floorplan`, `scan-sim`, `xcheck` pass; `targets` fails on the own clock, delay-cell and utilization targets below |
 | ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 31 checks passed | `check-eco-frozen` (67 moved, 0 resized, 0.32% of instances), `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
 
-The build is repeatable. Two clean clones at different paths, side by side
-at the pinned seven threads, give byte-identical stage outputs from
-synthesis through `6_final.odb`, through the ring-down ECO and in the
-hand-off views, GDS write dates aside (`scripts/compare_builds.sh`,
-`runs/repeatable.rst`). The ring-down ECO's last script (48f6fec) was run
-in one clone only; its previous version gave the same outputs in both. The 0.2 ns noise of release 1.0 came from our own
-Tcl, which sorted database objects by their handles, that is by memory
-address.
+Since `targets` and `eco-targets` fail, `make signoff` exits with an error
+after both verdicts; both rows stand open in `signoff/pending`.
+
+The build is repeatable. A second clean clone of 0edf4e9 at another path,
+built side by side at the pinned seven threads, gave byte-identical stage
+outputs from synthesis through `6_final.odb`, through the ring-down ECO and
+in the hand-off views, write dates in the GDS and SPEF headers aside
+(`scripts/compare_builds.sh`, `runs/repeatable.rst`). The 0.2 ns noise of
+release 1.0 came from our own Tcl, which sorted database objects by their
+handles, that is by memory address.
 
 The clock stage builds its own tree from the floorplan (`doc/plan.rst`,
 Clock tree; `runs/clock_plan.rst`): a trunk up the spine, three halvings per
@@ -66,9 +67,9 @@ checkout:
 
 ## Targets and results
 
-Figures are from the closing run `signoff_release11` (base revision, flow
-commit 9d0fcf0, built twice with the same outputs) unless a row says
-otherwise; all runs are in `runs/runs.csv`. Own targets are measured by
+Figures are from the closing run `signoff_release11` (base revision, its
+clean release run at 0edf4e9, whose outputs equal those of the closing
+build of flow commit 9d0fcf0) unless a row says otherwise; all runs are in `runs/runs.csv`. Own targets are measured by
 `make targets` on the routed block with the flow's extraction at slow.
 
 | target | specification | measured | run |
@@ -88,7 +89,7 @@ otherwise; all runs are in `runs/runs.csv`. Own targets are measured by
 | cell area | own: below release 1.0's 869,453 um2 | 841,372 um2 | `signoff_release11` |
 | utilization | 52%, which fixes the outline; own window 52% +/- 2 | **54.24% routed** | `signoff_release11` |
 | core_clk skew (own) | 0.3 ns over registers and clock-gate pins | **0.591 ns** (registers alone 0.487 ns) | `signoff_release11` |
-| SRAM clock lead (own) | 0.45 +/- 0.1 ns ahead of each macro's capture registers | **0.262 to 0.460 ns**, 9 of 14 outside | `signoff_release11` |
+| SRAM clock lead (own) | 0.45 +/- 0.1 ns ahead of each macro's capture registers | **0.262 to 0.460 ns**, 8 of 14 outside | `signoff_release11` |
 | fabric_clk skew (own) | 0.2 ns | **0.290 ns** | `signoff_release11` |
 | core_clk insertion delay (own) | 2.5 ns | 2.025 ns | `signoff_release11` |
 | padding and delay cells (own) | no padding chains; about 300 delay cells | **1 chain of 2 cells; 1,056 delay cells** | `signoff_release11` |
@@ -149,10 +150,6 @@ Open:
   about 2 h 20 min a revision on one core, and a run on the base was
   stopped because it could not end within the session. They passed once on
   release 1.0's base layout.
-- A single clean `make signoff SIGNOFF_FLAGS=--release` has not been seen
-  to end at the release commit. The closing build ran its steps one after
-  the other in two clones, restarting at the clock stage after leaf fixes,
-  and the two clones' outputs were compared (`runs/repeatable.rst`).
 - Sign-off does not check metal density, since the block has no metal fill.
 
 ## Building and testing
