@@ -19,11 +19,11 @@ volume_assembler_eco,core_area_um2,7.4938e+06
 volume_assembler_eco,die_area_um2,7.61598e+06
 volume_assembler_eco,excepted_endpoints,3102
 volume_assembler_eco,exceptions,18
-volume_assembler_eco,hold_slack_ns,0.048269
+volume_assembler_eco,hold_slack_ns,0.048266
 volume_assembler_eco,max_delays_ns,75
 volume_assembler_eco,period_ns,10
-volume_assembler_eco,power_mw,94.2384
-volume_assembler_eco,setup_slack_ns,0.495545
+volume_assembler_eco,power_mw,94.2391
+volume_assembler_eco,setup_slack_ns,0.495785
 volume_assembler_eco,synth_cells,37462
 volume_assembler_eco,timed_endpoints,32611
-volume_assembler_eco,wire_length_um,4.18323e+06
+volume_assembler_eco,wire_length_um,4.1837e+06

@@ -207,8 +207,9 @@ leaf's gate copy, in the dense register file, and six clock pins slewed
 184 ps at typical. The ECO of 48f6fec leaves base logic cells within 12 um
 of each new flop free during legalization (92 free, 67 moved, clock cells,
 flops and spares locked), so that the flop keeps its place among its leaf's
-registers. Its ``runs/signoff.csv`` rows are those of the e3a6e0b run,
-whose figures the release run then compared within 2%.
+registers. The release runs compared its figures within 2% with the
+``runs/signoff.csv`` rows of the e3a6e0b run; those rows were recorded
+again on the 48f6fec ECO after the clean release run (below).
 
 The ECO of 48f6fec, run in the second clone on its copy of the closing base:
 
@@ -283,5 +284,9 @@ with an error from ``targets``, after both ``SIGNOFF PASS`` verdicts.
 
 The ring-down rows of ``runs/signoff.csv`` were then recorded again by
 ``signoff run signoff/volume_assembler_eco.toml --record`` in the second
-clone, on its ECO of 48f6fec; the base rows were recorded on the same base
-outputs earlier.
+clone, on its ECO of 48f6fec (``SIGNOFF PASS``, 30 passed, ``record`` not
+applicable while recording; 21 minutes). Four figures moved from the rows
+of the e3a6e0b ECO: setup +0.495545 to +0.495785 ns, hold +0.048269 to
++0.048266 ns, power 94.2384 to 94.2391 mW, wire length 4.18323 to
+4.1837 m.
+The base rows were recorded on the same base outputs earlier.
