@@ -15,7 +15,7 @@ place_fence,8a02fcb,placement,0.492,0.00,3.801,,,,717009,52.59,clean run; drift 
 cts_fence,8a02fcb,clock tree,0.510,0.00,3.945,0.012,,,795188,53.63,clean run; 805 hold buffers on placement estimates
 route_fence,8a02fcb,global route,0.310,,3.599,-0.748,0,,,,clean run; 10 extra congestion iterations (about 40 before the fence); global-route estimates; repair reads placement estimates
 route_fence_extracted,8a02fcb,detailed route (extracted),0.298,,,-0.488,0,0,829565,54.09,clean run; hold -0.488 slow and -0.233 fast; 2 antenna nets left after three repair rounds
-eco1_fence,8a02fcb,post-route repair (extracted),0.442,,,-0.407,,0,,,clean run; 28 clock drivers resized, 884 heavy-net fixes and 384 hold cells; hold -0.407 slow and -0.313 fast after the reroute (557 endpoints at fast)
+eco1_fence,8a02fcb,post-route repair (extracted),0.442,,,-0.407,,0,,,clean run; 28 clock drivers resized; 884 heavy-net fixes and 384 hold cells; hold -0.407 slow and -0.313 fast after the reroute (557 endpoints at fast)
 signoff_fence,8a02fcb,sign-off,0.442,,,-0.407,0,0,829565,54.09,make signoff from a clean clone; FAIL: hold -0.407 slow / -0.313 fast (487 endpoints); clock slew 176 ps on 2 pins; port skew 0.523 ns; SRAM pin slew 1.29 ns on 10 pins; lvs and drc pass; see runs/signoff_fence.rst
 eco2_trial,9b23c9f,post-route repair round 2 (trial; sign-off --only),0.401,,,-0.075,,,,,second round on the routed block of the clean run of 8a02fcb in a working build; hold misses 1/1/4 endpoints (slow/typ/fast) against 30/210/487; SRAM pin slew passes; clocks as before; see runs/eco.rst
 signoff_tree,5fc4954,sign-off,0.346,,,0.037,0,0,866190,54.58,make signoff from a clean clone; FAIL: clock buffers and their nets share names so the final netlist does not compile (rtl/equiv/structure/crossings/power/ir/gatesim) and 1015 clock nets read partly unannotated; slack/clocks/electrical items pass (provisional); stale pending rows and record fail; 1617 delay cells and 1453 clock padding buffers; see runs/signoff_tree.rst
@@ -31,3 +31,5 @@ signoff_release11_1,3eb00e8,sign-off,0.504,,,0.070,0,0,818285,53.94,planned tree
 signoff_release11_2,45e0521,sign-off,0.426,,,0.036,0,0,840835,54.24,leaves cut at 50 um; post-route islands rerouted; FAIL: clocks (159 ps on two leaves stretched by spare swaps); ECO FAIL: clocks (171 ps); see runs/signoff_release11.rst
 signoff_release11,9d0fcf0,sign-off,0.496,,,0.048,0,0,841372,54.24,closing base (leaves of 50 um; buf_2 on stretched leaves); --record then --release SIGNOFF PASS; own targets fail (skew 0.591 ns; SRAM leads; 1056 delay cells; utilization 54.24%); see runs/signoff_release11.rst
 signoff_release11_eco,48f6fec,ECO sign-off,0.496,,,0.048,0,0,844268,54.28,ring-down ECO on the closing base (234 new cells; 67 base cells moved; 628 nets rerouted); --release SIGNOFF PASS; own targets fail as on the base; see runs/signoff_release11.rst
+signoff_release11_clean,0edf4e9,sign-off,0.496,,,0.048,0,0,841372,54.24,clean clone; make signoff SIGNOFF_FLAGS=--release in 116 min at 7 threads; base SIGNOFF PASS (30) and ring-down SIGNOFF PASS (31); stage outputs equal to a second clean clone and to signoff_release11; own targets fail as listed; see runs/signoff_release11.rst
+signoff_release11_clean_eco,0edf4e9,ECO sign-off,0.496,,,0.048,0,0,844268,54.28,ring-down ECO of 48f6fec in the same clean run; --release SIGNOFF PASS; then --record in the second clone; see runs/signoff_release11.rst
