@@ -33,3 +33,5 @@ signoff_release11,9d0fcf0,sign-off,0.496,,,0.048,0,0,841372,54.24,closing base (
 signoff_release11_eco,48f6fec,ECO sign-off,0.496,,,0.048,0,0,844268,54.28,ring-down ECO on the closing base (234 new cells; 67 base cells moved; 628 nets rerouted); --release SIGNOFF PASS; own targets fail as on the base; see runs/signoff_release11.rst
 signoff_release11_clean,0edf4e9,sign-off,0.496,,,0.048,0,0,841372,54.24,clean clone; make signoff SIGNOFF_FLAGS=--release in 116 min at 7 threads; base SIGNOFF PASS (30) and ring-down SIGNOFF PASS (31); stage outputs equal to a second clean clone and to signoff_release11; own targets fail as listed; see runs/signoff_release11.rst
 signoff_release11_clean_eco,0edf4e9,ECO sign-off,0.496,,,0.048,0,0,844268,54.28,ring-down ECO of 48f6fec in the same clean run; --release SIGNOFF PASS; then --record in the second clone; see runs/signoff_release11.rst
+extra_drc_base,0edf4e9,extra DRC,,,,,,0,,,signoff run --only drc -j 1 with extra_rules = true on the closing base GDS (equal to the clean release run's); 10129 s; maximum rule set 0 errors
+extra_drc_eco,0edf4e9,extra DRC,,,,,,0,,,the same on the ring-down GDS of the 48f6fec ECO (equal to the clean release run's); 10102 s; maximum rule set 0 errors

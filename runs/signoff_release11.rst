@@ -290,3 +290,26 @@ of the e3a6e0b ECO: setup +0.495545 to +0.495785 ns, hold +0.048269 to
 +0.048266 ns, power 94.2384 to 94.2391 mW, wire length 4.18323 to
 4.1837 m.
 The base rows were recorded on the same base outputs earlier.
+
+Extra DRC decks
+---------------
+
+The kit's extra-rule decks ran once on each revision's closing GDS, beside
+the clean release run: ``signoff run X --only drc -j 1`` with a scratch
+copy of each configuration that sets ``extra_rules = true``, each with its
+own ``--out``. The base GDS was that of ``pairB/first`` (checked out at
+edd0703) and the ring-down GDS that of the 48f6fec ECO in
+``pairB/other/path/second`` (at 3167f2a); both checkouts have the
+configurations, limits and constraints of 0edf4e9, and both GDS equal the
+clean release run's record for record, write dates aside
+(``runs/repeatable.rst``)::
+
+    extra_drc_base:  PASS  drc  3 of 3 items passed, 10129 s
+    extra_drc_eco:   PASS  drc  3 of 3 items passed, 10102 s
+
+The maximum rule set reported no error on either layout ("Number of DRC
+errors for maximum rule set: 0", 8,711 s on one core), and the main decks
+that follow in the same run passed again. Both runs note that the SRAM
+macros are black boxes and that density was not checked, as the main runs
+do. The ring-down revision had not had these decks before.
+

@@ -85,6 +85,7 @@ build of flow commit 9d0fcf0) unless a row says otherwise; all runs are in `runs
 | equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24) | `signoff_release11` |
 | static IR drop, power | 3% per rail; own: power below release 1.0's 99.33 mW | 0.09%; 94.54 mW, of it clock 12.39 mW (17.09 in release 1.0) | `signoff_release11` |
 | routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release11` |
+| DRC, the kit's extra decks | clean | pass on both revisions' closing GDS, no marker in the maximum rule set | `extra_drc_base`, `extra_drc_eco` (`runs/signoff_release11.rst`, Extra DRC decks) |
 | coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.4% lines, 98.9% branches; 28 of 30, 16 of 20 | `signoff_release11` |
 | cell area | own: below release 1.0's 869,453 um2 | 841,372 um2 | `signoff_release11` |
 | utilization | 52%, which fixes the outline; own window 52% +/- 2 | **54.24% routed** | `signoff_release11` |
@@ -146,10 +147,6 @@ Open:
   hold, 1.0 ns after `A_CLK` at slow (review row C6), still takes most of
   the delay cells. The gate copies (1,332 for 76 gates) keep utilization
   0.24 points above the window.
-- The kit's extra DRC decks were not run on either closing GDS: they take
-  about 2 h 20 min a revision on one core, and a run on the base was
-  stopped because it could not end within the session. They passed once on
-  release 1.0's base layout.
 - Sign-off does not check metal density, since the block has no metal fill.
 
 ## Building and testing
