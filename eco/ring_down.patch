@@ -95,18 +95,18 @@ index 23b5a71..968ae42 100644
  
    // MACROS
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index dc4f538..8d29148 100644
+index b322d7d..860fbf7 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -20,6 +20,7 @@ module register_file (
+@@ -22,6 +22,7 @@ module register_file (
    output logic [15:0] config_origin,
    output logic [15:0] config_pitch,
-   output logic [3:0]  config_restart,
+   output logic        config_restart,   // one cycle: the snapshot just taken carries a restart
 +  output logic [4:0]  config_ring_down,
    input  logic [15:0] status_frames_accepted,
    input  logic [15:0] status_frames_rejected,
    input  logic [7:0]  status_offset,
-@@ -32,7 +33,7 @@ module register_file (
+@@ -34,7 +35,7 @@ module register_file (
    input  logic [1:0]  status_held
  );
  
@@ -115,7 +115,7 @@ index dc4f538..8d29148 100644
  
    localparam logic [3:0] INDEX_ID = 4'h0;
    localparam logic [3:0] INDEX_ORIGIN = 4'h1;
-@@ -40,12 +41,13 @@ module register_file (
+@@ -42,12 +43,13 @@ module register_file (
    localparam logic [3:0] INDEX_COMMIT = 4'h3;
    localparam logic [3:0] INDEX_COMMITTED = 4'h4;
    localparam logic [3:0] INDEX_RESTART = 4'h5;
@@ -125,12 +125,12 @@ index dc4f538..8d29148 100644
    localparam logic [3:0] INDEX_SLICES = 4'hA;
    localparam logic [3:0] INDEX_FLAGS = 4'hB;
  
--  localparam int CONFIG_WIDTH = 36;
-+  localparam int CONFIG_WIDTH = 41;
+-  localparam int CONFIG_WIDTH = 33;
++  localparam int CONFIG_WIDTH = 38;
    localparam int STATUS_WIDTH = 98;
  
    // After its own reset each side waits this many cycles before it opens or takes a
-@@ -95,11 +97,13 @@ module register_file (
+@@ -120,11 +122,13 @@ module register_file (
    logic write_pitch;
    logic commit;
    logic restart;
@@ -144,7 +144,7 @@ index dc4f538..8d29148 100644
  
    // CONFIGURATION REGISTERS
    logic        origin_clock;
-@@ -147,11 +151,25 @@ module register_file (
+@@ -172,11 +176,25 @@ module register_file (
      end
    end
  
@@ -153,8 +153,8 @@ index dc4f538..8d29148 100644
 +  // block has spare flops but no spare clock gate.
 +  logic [4:0] ring_down;
 +
-+  always_ff @(posedge fabric_clock or negedge fabric_reset_n) begin
-+    if (!fabric_reset_n) begin
++  always_ff @(posedge fabric_clock or negedge fabric_registered_reset_n) begin
++    if (!fabric_registered_reset_n) begin
 +      ring_down <= '0;
 +    end else if (write_ring_down) begin
 +      ring_down <= ahb_hwdata[4:0];
@@ -170,7 +170,7 @@ index dc4f538..8d29148 100644
  
    clock_gate u_committed_gate (
      .clock       (fabric_clock),
-@@ -165,9 +183,11 @@ module register_file (
+@@ -190,9 +208,11 @@ module register_file (
        committed_origin <= '0;
        committed_pitch <= '0;
        committed_restart <= '0;
@@ -182,27 +182,27 @@ index dc4f538..8d29148 100644
        if (restart) begin
          committed_restart <= committed_restart + 4'd1;
        end
-@@ -227,7 +247,7 @@ module register_file (
+@@ -266,7 +286,7 @@ module register_file (
    );
  
    always_ff @(posedge config_transfer_clock) begin
--    config_transfer <= {committed_restart, committed_pitch, committed_origin};
-+    config_transfer <= {committed_ring_down, committed_restart, committed_pitch, committed_origin};
+-    config_transfer <= {restart_pending, committed_pitch, committed_origin};
++    config_transfer <= {committed_ring_down, restart_pending, committed_pitch, committed_origin};
    end
  
    // CONFIGURATION TRANSFER, CORE SIDE
-@@ -265,8 +285,9 @@ module register_file (
+@@ -306,8 +326,9 @@ module register_file (
        config_origin <= '0;
        config_pitch <= '0;
-       config_restart <= '0;
+       config_restart_flag <= 1'b0;
 +      config_ring_down <= '0;
      end else begin
--      {config_restart, config_pitch, config_origin} <= config_transfer;
-+      {config_ring_down, config_restart, config_pitch, config_origin} <= config_transfer;
+-      {config_restart_flag, config_pitch, config_origin} <= config_transfer;
++      {config_ring_down, config_restart_flag, config_pitch, config_origin} <= config_transfer;
      end
    end
  
-@@ -390,6 +411,7 @@ module register_file (
+@@ -441,6 +462,7 @@ module register_file (
          INDEX_PITCH: ahb_hrdata = {16'd0, pitch};
          INDEX_COMMITTED: ahb_hrdata = {committed_pitch, committed_origin};
          INDEX_RESTART: ahb_hrdata = {28'd0, committed_restart};
@@ -211,18 +211,18 @@ index dc4f538..8d29148 100644
          INDEX_DRIFT: ahb_hrdata = {estimates, 2'd0, drift_lag, drift_offset};
          INDEX_SLICES: ahb_hrdata = {last_position, slices};
 diff --git a/rtl/slice_sequencer.sv b/rtl/slice_sequencer.sv
-index 538eccd..cb8f0b1 100644
+index 1e6d249..0d78c34 100644
 --- a/rtl/slice_sequencer.sv
 +++ b/rtl/slice_sequencer.sv
-@@ -12,6 +12,7 @@ module slice_sequencer (
+@@ -13,6 +13,7 @@ module slice_sequencer (
    input  logic [15:0] config_origin,
    input  logic [15:0] config_pitch,
-   input  logic [3:0]  config_restart,
+   input  logic        config_restart,   // one cycle: a restart reached the core
 +  input  logic [4:0]  config_ring_down,
    output logic        rotate,
    output logic [1:0]  fill_plane,
    output logic [1:0]  plane_a,
-@@ -19,6 +20,7 @@ module slice_sequencer (
+@@ -20,6 +21,7 @@ module slice_sequencer (
    output logic [7:0]  offset_a,
    output logic [7:0]  offset_b,
    output logic [7:0]  weight,
@@ -230,36 +230,36 @@ index 538eccd..cb8f0b1 100644
    output logic        slice_start,
    output logic [15:0] slice_position,
    output logic [15:0] status_frames_accepted,
-@@ -194,6 +196,7 @@ module slice_sequencer (
+@@ -208,6 +210,7 @@ module slice_sequencer (
        applied_origin <= '0;
        applied_pitch <= '0;
-       applied_restart <= '0;
+       restart_pending <= 1'b0;
 +      ring_down <= '0;
        restart_changed <= 1'b0;
        started <= 1'b0;
        next_position <= '0;
-@@ -211,6 +214,7 @@ module slice_sequencer (
+@@ -230,6 +233,7 @@ module slice_sequencer (
+           if (rotate_now) begin
              applied_origin <= config_origin;
              applied_pitch <= config_pitch;
-             applied_restart <= config_restart;
 +            ring_down <= config_ring_down;
-             restart_changed <= config_restart != applied_restart;
+             restart_changed <= restart_pending || config_restart;
              state <= STATE_EVALUATE;
            end
 diff --git a/rtl/volume_assembler.sv b/rtl/volume_assembler.sv
-index b1a5137..cbbaaf2 100644
+index 1eb6589..3cb71f9 100644
 --- a/rtl/volume_assembler.sv
 +++ b/rtl/volume_assembler.sv
-@@ -115,6 +115,8 @@ module volume_assembler (
+@@ -117,6 +117,8 @@ module volume_assembler (
    logic [15:0] config_origin;
    logic [15:0] config_pitch;
-   logic [3:0]  config_restart;
+   logic        config_restart;
 +  logic [4:0]  config_ring_down;
 +  logic [4:0]  ring_down;
    logic        slice_busy;
    logic [1:0]  fill_plane;
    logic [1:0]  plane_a;
-@@ -148,6 +150,7 @@ module volume_assembler (
+@@ -151,6 +153,7 @@ module volume_assembler (
      .config_origin          (config_origin),
      .config_pitch           (config_pitch),
      .config_restart         (config_restart),
@@ -267,7 +267,7 @@ index b1a5137..cbbaaf2 100644
      .rotate                 (rotate),
      .fill_plane             (fill_plane),
      .plane_a                (plane_a),
-@@ -155,6 +158,7 @@ module volume_assembler (
+@@ -158,6 +161,7 @@ module volume_assembler (
      .offset_a               (offset_a),
      .offset_b               (offset_b),
      .weight                 (weight),
@@ -275,7 +275,7 @@ index b1a5137..cbbaaf2 100644
      .slice_start            (slice_start),
      .slice_position         (slice_position),
      .status_frames_accepted (status_frames_accepted),
-@@ -179,6 +183,7 @@ module volume_assembler (
+@@ -182,6 +186,7 @@ module volume_assembler (
    logic [3:0][9:0] read_address_b;
    logic [3:0][7:0] lane_select_a;
    logic [3:0][7:0] lane_select_b;
@@ -283,7 +283,7 @@ index b1a5137..cbbaaf2 100644
    logic            sample_valid;
    logic            sample_first;
    logic            sample_last;
-@@ -202,6 +207,7 @@ module volume_assembler (
+@@ -205,6 +210,7 @@ module volume_assembler (
      .offset_a          (offset_a),
      .offset_b          (offset_b),
      .weight            (weight),
@@ -291,7 +291,7 @@ index b1a5137..cbbaaf2 100644
      .slice_busy        (slice_busy),
      .issue_ready       (issue_ready),
      .voxel_issue       (voxel_issue),
-@@ -212,6 +218,7 @@ module volume_assembler (
+@@ -215,6 +221,7 @@ module volume_assembler (
      .read_address_b    (read_address_b),
      .lane_select_a     (lane_select_a),
      .lane_select_b     (lane_select_b),
@@ -299,7 +299,7 @@ index b1a5137..cbbaaf2 100644
      .sample_valid      (sample_valid),
      .sample_first      (sample_first),
      .sample_last       (sample_last),
-@@ -246,6 +253,7 @@ module volume_assembler (
+@@ -249,6 +256,7 @@ module volume_assembler (
      .read_address_b     (read_address_b),
      .lane_select_a      (lane_select_a),
      .lane_select_b      (lane_select_b),
@@ -307,7 +307,7 @@ index b1a5137..cbbaaf2 100644
      .bank_data          (bank_data)
    );
  
-@@ -318,6 +326,7 @@ module volume_assembler (
+@@ -323,6 +331,7 @@ module volume_assembler (
      .config_origin          (config_origin),
      .config_pitch           (config_pitch),
      .config_restart         (config_restart),

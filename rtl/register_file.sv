@@ -4,6 +4,8 @@ module register_file (
   input  logic        fabric_reset_n,
   input  logic        core_clock,
   input  logic        core_reset_n,
+  input  logic        core_registered_reset_n,   // assertion registered on core_clock
+  input  logic        scan_mode,
   input  logic        scan_enable,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -19,7 +21,7 @@ module register_file (
   output logic [31:0] ahb_hrdata,
   output logic [15:0] config_origin,
   output logic [15:0] config_pitch,
-  output logic [3:0]  config_restart,
+  output logic        config_restart,   // one cycle: the snapshot just taken carries a restart
   input  logic [15:0] status_frames_accepted,
   input  logic [15:0] status_frames_rejected,
   input  logic [7:0]  status_offset,
@@ -45,12 +47,29 @@ module register_file (
   localparam logic [3:0] INDEX_SLICES = 4'hA;
   localparam logic [3:0] INDEX_FLAGS = 4'hB;
 
-  localparam int CONFIG_WIDTH = 36;
+  localparam int CONFIG_WIDTH = 33;
   localparam int STATUS_WIDTH = 98;
 
   // After its own reset each side waits this many cycles before it opens or takes a
   // request, so its synchronizers show the far side's real toggle and not their reset value.
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  // FABRIC RESET, ASSERTION REGISTERED
+  // A transfer register must never load from a group that a reset is clearing.
+  // Every fabric register here but the read strobe is cleared by a reset whose
+  // assertion is registered at a fabric_clock edge, so the committed group, the
+  // settle count and the request clear in one timed cycle with the load enable.
+  // The release is not delayed, so an access in the first cycle after it is
+  // taken. The read strobe stays on the port's reset, so that the read data is
+  // quiet from the assertion on.
+  logic fabric_reset_seen;
+  logic fabric_registered_reset_n;
+
+  always_ff @(posedge fabric_clock) begin
+    fabric_reset_seen <= !fabric_reset_n;
+  end
+
+  assign fabric_registered_reset_n = scan_mode ? fabric_reset_n : (fabric_reset_n || !fabric_reset_seen);
 
   // ADDRESS PHASE
   logic       access;
@@ -74,14 +93,20 @@ module register_file (
 
   always_ff @(posedge fabric_clock or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
-      data_write <= 1'b0;
       data_read <= 1'b0;
+    end else begin
+      data_read <= access && !ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge fabric_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
+      data_write <= 1'b0;
       data_mapped <= 1'b0;
       data_index <= '0;
       data_lanes <= '0;
     end else begin
       data_write <= access && ahb_hwrite;
-      data_read <= access && !ahb_hwrite;
       if (access) begin
         data_mapped <= (ahb_haddr[11:6] == 6'd0);
         data_index <= ahb_haddr[5:2];
@@ -114,8 +139,8 @@ module register_file (
     .gated_clock (origin_clock)
   );
 
-  always_ff @(posedge origin_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge origin_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       origin <= '0;
     end else begin
       if (data_lanes[0]) begin
@@ -134,8 +159,8 @@ module register_file (
     .gated_clock (pitch_clock)
   );
 
-  always_ff @(posedge pitch_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge pitch_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       pitch <= '0;
     end else begin
       if (data_lanes[0]) begin
@@ -160,8 +185,8 @@ module register_file (
     .gated_clock (committed_clock)
   );
 
-  always_ff @(posedge committed_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge committed_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       committed_origin <= '0;
       committed_pitch <= '0;
       committed_restart <= '0;
@@ -180,8 +205,8 @@ module register_file (
 
   assign fabric_settled = (fabric_settle == SETTLE_CYCLES);
 
-  always_ff @(posedge fabric_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge fabric_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       fabric_settle <= '0;
     end else if (!fabric_settled) begin
       fabric_settle <= fabric_settle + 3'd1;
@@ -194,8 +219,8 @@ module register_file (
 
   assign core_settled = (core_settle == SETTLE_CYCLES);
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clock or negedge core_registered_reset_n) begin
+    if (!core_registered_reset_n) begin
       core_settle <= '0;
     end else if (!core_settled) begin
       core_settle <= core_settle + 3'd1;
@@ -211,11 +236,25 @@ module register_file (
 
   assign config_load = fabric_settled && (config_request == config_acknowledge_synced);
 
-  always_ff @(posedge fabric_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge fabric_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       config_request <= 1'b0;
     end else if (config_load) begin
       config_request <= !config_request;
+    end
+  end
+
+  // A restart committed since the transfer register last loaded. The core sees
+  // every restart this way, however many are committed between two loads.
+  logic restart_pending;
+
+  always_ff @(posedge fabric_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
+      restart_pending <= 1'b0;
+    end else if (restart) begin
+      restart_pending <= 1'b1;
+    end else if (config_load) begin
+      restart_pending <= 1'b0;
     end
   end
 
@@ -227,7 +266,7 @@ module register_file (
   );
 
   always_ff @(posedge config_transfer_clock) begin
-    config_transfer <= {committed_restart, committed_pitch, committed_origin};
+    config_transfer <= {restart_pending, committed_pitch, committed_origin};
   end
 
   // CONFIGURATION TRANSFER, CORE SIDE
@@ -235,6 +274,8 @@ module register_file (
   logic config_acknowledge;
   logic config_capture;
   logic config_capture_clock;
+  logic config_captured;
+  logic config_restart_flag;
 
   sync_bit u_config_request_sync (
     .clock    (core_clock),
@@ -264,15 +305,25 @@ module register_file (
     if (!core_reset_n) begin
       config_origin <= '0;
       config_pitch <= '0;
-      config_restart <= '0;
+      config_restart_flag <= 1'b0;
     end else begin
-      {config_restart, config_pitch, config_origin} <= config_transfer;
+      {config_restart_flag, config_pitch, config_origin} <= config_transfer;
     end
   end
 
+  always_ff @(posedge core_clock or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      config_captured <= 1'b0;
+    end else begin
+      config_captured <= config_capture;
+    end
+  end
+
+  assign config_restart = config_captured && config_restart_flag;
+
   sync_bit u_config_acknowledge_sync (
     .clock    (fabric_clock),
-    .reset_n  (fabric_reset_n),
+    .reset_n  (fabric_registered_reset_n),
     .data_in  (config_acknowledge),
     .data_out (config_acknowledge_synced)
   );
@@ -300,8 +351,8 @@ module register_file (
 
   assign status_load = core_settled && (status_request == status_acknowledge_synced);
 
-  always_ff @(posedge core_clock or negedge core_reset_n) begin
-    if (!core_reset_n) begin
+  always_ff @(posedge core_clock or negedge core_registered_reset_n) begin
+    if (!core_registered_reset_n) begin
       status_request <= 1'b0;
     end else if (status_load) begin
       status_request <= !status_request;
@@ -328,15 +379,15 @@ module register_file (
 
   sync_bit u_status_request_sync (
     .clock    (fabric_clock),
-    .reset_n  (fabric_reset_n),
+    .reset_n  (fabric_registered_reset_n),
     .data_in  (status_request),
     .data_out (status_request_synced)
   );
 
   assign status_capture = fabric_settled && (status_request_synced != status_acknowledge);
 
-  always_ff @(posedge fabric_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge fabric_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       status_acknowledge <= 1'b0;
     end else if (status_capture) begin
       status_acknowledge <= status_request_synced;
@@ -350,8 +401,8 @@ module register_file (
     .gated_clock (status_capture_clock)
   );
 
-  always_ff @(posedge status_capture_clock or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
+  always_ff @(posedge status_capture_clock or negedge fabric_registered_reset_n) begin
+    if (!fabric_registered_reset_n) begin
       status <= '0;
     end else begin
       status <= status_transfer;
@@ -360,7 +411,7 @@ module register_file (
 
   sync_bit u_status_acknowledge_sync (
     .clock    (core_clock),
-    .reset_n  (core_reset_n),
+    .reset_n  (core_registered_reset_n),
     .data_in  (status_acknowledge),
     .data_out (status_acknowledge_synced)
   );

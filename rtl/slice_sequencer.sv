@@ -2,6 +2,7 @@
 module slice_sequencer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        status_reset_n,   // assertion registered, for the status group
   input  logic        scan_enable,
   input  logic        frame_accepted,
   input  logic [15:0] frame_position,
@@ -11,7 +12,7 @@ module slice_sequencer (
   input  logic        slice_busy,
   input  logic [15:0] config_origin,
   input  logic [15:0] config_pitch,
-  input  logic [3:0]  config_restart,
+  input  logic        config_restart,   // one cycle: a restart reached the core
   output logic        rotate,
   output logic [1:0]  fill_plane,
   output logic [1:0]  plane_a,
@@ -77,7 +78,6 @@ module slice_sequencer (
       plane_b <= 2'd2;
       position_a <= '0;
       position_b <= '0;
-      frames_held <= 2'd0;
     end else begin
       rotate <= rotate_now;
       if (rotate_now) begin
@@ -86,10 +86,17 @@ module slice_sequencer (
         plane_b <= fill_plane;
         position_a <= position_b;
         position_b <= pending_position;
-        if (frames_held != 2'd2) begin
-          frames_held <= frames_held + 2'd1;
-        end
       end
+    end
+  end
+
+  // The registers that status reads are cleared by the registered reset, so
+  // that the status transfer never loads one that a reset is clearing.
+  always_ff @(posedge clock or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      frames_held <= 2'd0;
+    end else if (rotate_now && (frames_held != 2'd2)) begin
+      frames_held <= frames_held + 2'd1;
     end
   end
 
@@ -108,13 +115,11 @@ module slice_sequencer (
       plane_offset <= '0;
       offset_valid <= '0;
       estimate_plane <= 2'd0;
-      running_offset <= '0;
       first_frame_seen <= 1'b0;
     end else begin
       if (estimate_valid) begin
         plane_offset[estimate_plane] <= estimated_offset;
         offset_valid[estimate_plane] <= 1'b1;
-        running_offset <= estimated_offset;
       end
 
       if (frame_accepted) begin
@@ -125,16 +130,25 @@ module slice_sequencer (
         end else begin
           plane_offset[fill_plane] <= '0;
           offset_valid[fill_plane] <= 1'b1;
-          running_offset <= '0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clock or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      running_offset <= '0;
+    end else if (frame_accepted && !first_frame_seen) begin
+      running_offset <= '0;
+    end else if (estimate_valid) begin
+      running_offset <= estimated_offset;
     end
   end
 
   // PAIR GEOMETRY
   logic [15:0] applied_origin;
   logic [15:0] applied_pitch;
-  logic [3:0]  applied_restart;
+  logic        restart_pending;   // a restart received since the last rotation
   logic        restart_changed;
   logic        started;
   logic [15:0] next_position;
@@ -193,25 +207,30 @@ module slice_sequencer (
       state <= STATE_IDLE;
       applied_origin <= '0;
       applied_pitch <= '0;
-      applied_restart <= '0;
+      restart_pending <= 1'b0;
       restart_changed <= 1'b0;
       started <= 1'b0;
       next_position <= '0;
       division_count <= '0;
       slice_start <= 1'b0;
-      status_empty_pair <= 1'b0;
     end else begin
       slice_start <= launch;
 
+      // Every restart between two rotations counts, however many arrive.
+      if (rotate_now) begin
+        restart_pending <= 1'b0;
+      end else if (config_restart) begin
+        restart_pending <= 1'b1;
+      end
+
       case (state)
         STATE_IDLE: begin
-          // The latest snapshot is taken at every rotation, rendered or not, so
-          // the restart compare always sees the previous rotation's count.
+          // The latest snapshot is taken at every rotation, rendered or not, and
+          // with it every restart received since the previous rotation.
           if (rotate_now) begin
             applied_origin <= config_origin;
             applied_pitch <= config_pitch;
-            applied_restart <= config_restart;
-            restart_changed <= config_restart != applied_restart;
+            restart_changed <= restart_pending || config_restart;
             state <= STATE_EVALUATE;
           end
         end
@@ -223,7 +242,6 @@ module slice_sequencer (
             started <= 1'b0;
             state <= STATE_IDLE;
           end else if (span_empty) begin
-            status_empty_pair <= 1'b1;
             state <= STATE_IDLE;
           end else if (distance_positive) begin
             division_count <= 5'd16;
@@ -292,18 +310,25 @@ module slice_sequencer (
       weight <= '0;
       offset_a <= '0;
       offset_b <= '0;
-      slice_position <= '0;
     end else begin
       weight <= division_quotient[7:0];
       offset_a <= plane_offset[plane_a];
       offset_b <= plane_offset[plane_b];
+    end
+  end
+
+  always_ff @(posedge slice_clock or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      slice_position <= '0;
+    end else begin
       slice_position <= next_position;
     end
   end
 
   // STATUS
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge status_reset_n) begin
+    if (!status_reset_n) begin
+      status_empty_pair <= 1'b0;
       status_frames_accepted <= '0;
       status_frames_rejected <= '0;
       status_estimates <= '0;
@@ -312,6 +337,9 @@ module slice_sequencer (
       status_rendering <= 1'b0;
     end else begin
       status_rendering <= pair_busy;
+      if ((state == STATE_EVALUATE) && (frames_held == 2'd2) && !restart_changed && (applied_pitch != 16'd0) && span_empty) begin
+        status_empty_pair <= 1'b1;
+      end
       if (frame_accepted) begin
         status_frames_accepted <= status_frames_accepted + 16'd1;
       end

@@ -50,12 +50,14 @@ module volume_assembler (
 
   // CORE RESET
   logic core_reset_n;
+  logic core_registered_reset_n;
 
   reset_sync u_core_reset_sync (
-    .clock       (core_clk),
-    .reset_n_in  (core_rst_n),
-    .scan_mode   (scan_mode),
-    .reset_n_out (core_reset_n)
+    .clock                  (core_clk),
+    .reset_n_in             (core_rst_n),
+    .scan_mode              (scan_mode),
+    .reset_n_out            (core_reset_n),
+    .registered_reset_n_out (core_registered_reset_n)
   );
 
   // LINE WRITER
@@ -114,7 +116,7 @@ module volume_assembler (
   // SLICE SEQUENCER
   logic [15:0] config_origin;
   logic [15:0] config_pitch;
-  logic [3:0]  config_restart;
+  logic        config_restart;
   logic        slice_busy;
   logic [1:0]  fill_plane;
   logic [1:0]  plane_a;
@@ -138,6 +140,7 @@ module volume_assembler (
   slice_sequencer u_slice_sequencer (
     .clock                  (core_clk),
     .reset_n                (core_reset_n),
+    .status_reset_n         (core_registered_reset_n),
     .scan_enable            (scan_en),
     .frame_accepted         (frame_accepted),
     .frame_position         (frame_position),
@@ -304,6 +307,8 @@ module volume_assembler (
     .fabric_reset_n         (fabric_rst_n),
     .core_clock             (core_clk),
     .core_reset_n           (core_reset_n),
+    .core_registered_reset_n (core_registered_reset_n),
+    .scan_mode              (scan_mode),
     .scan_enable            (scan_en),
     .ahb_hsel               (ahb_hsel),
     .ahb_haddr              (ahb_haddr),

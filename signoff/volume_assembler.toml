@@ -34,20 +34,20 @@ reason = "Request and acknowledge toggles of the configuration and status handsh
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
-reason = "The core reset is asserted asynchronously and released through the reset synchronizer."
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage", "u_core_reset_sync.assertion_stage"]
+reason = "The core reset is asserted asynchronously and released through the reset synchronizer; its assertion stage registers the assertion for the registers of the status transfer."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.config_transfer"]
-to = ["u_register_file.config_origin", "u_register_file.config_pitch", "u_register_file.config_restart"]
-reason = "Held configuration snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
+to = ["u_register_file.config_origin", "u_register_file.config_pitch", "u_register_file.config_restart_flag"]
+reason = "Held configuration snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request. It loads only from registers that a fabric reset clears in a timed cycle after a registered assertion, with its load enable, so no reset leaves it partly cleared or moves it while the core captures it."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.status_transfer"]
 to = ["u_register_file.status"]
-reason = "Held status snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request."
+reason = "Held status snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request. It loads only from registers that a core reset clears in a timed cycle after a registered assertion, with its load enable, so no reset leaves it partly cleared or moves it while the fabric captures it."
 
 # Committed hand-off views against the ones that make signoff has just
 # written from this build

@@ -1321,7 +1321,7 @@ module volume_assembler_tb;
   endtask
 
   task automatic test_restart();
-    watchdog_cycles = 70000;
+    watchdog_cycles = 130000;
     plan(CHECK_SLICE_POSITION);
     plan(CHECK_SLICE_COUNT);
     plan(CHECK_FLAGS);
@@ -1348,6 +1348,24 @@ module volume_assembler_tb;
     wait_slice_start(1);
     expect_status(ADDR_SLICES, {16'd0, 16'd1}, CHECK_SLICES);
     expect_register(ADDR_FLAGS, 32'h0, CHECK_FLAGS, 32'h1);
+
+    // Sixteen restarts in one pair bring the count back to its value and still announce a new pullback.
+    // The pair (1,100, 1,250) renders nothing, where the running grid would give 1,200.
+    pulse_core_reset(20);
+    expect_no_slices();
+    send_positions('{1000, 1100});
+    repeat (1000) @(posedge core_clk);
+    repeat (16) commit_settings(0, 300, 1'b1);
+    expect_register(ADDR_RESTART, 1);
+    send_frame(FRAME_A, 1250);
+    repeat (FIRST_BEAT_BOUND) @(posedge core_clk);
+    expect_status(ADDR_SLICES, 32'h0, CHECK_SLICES);
+
+    // Fresh start at the origin
+    expect_slices('{1500});
+    send_frame(FRAME_B, 1550);
+    wait_slice_start(2);
+    expect_status(ADDR_SLICES, {16'd1500, 16'd1}, CHECK_SLICES);
   endtask
 
   task automatic test_flat();
