@@ -95,7 +95,7 @@ index 23b5a71..968ae42 100644
  
    // MACROS
 diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index b322d7d..860fbf7 100644
+index 15794df..734088b 100644
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
 @@ -22,6 +22,7 @@ module register_file (
@@ -125,8 +125,8 @@ index b322d7d..860fbf7 100644
    localparam logic [3:0] INDEX_SLICES = 4'hA;
    localparam logic [3:0] INDEX_FLAGS = 4'hB;
  
--  localparam int CONFIG_WIDTH = 33;
-+  localparam int CONFIG_WIDTH = 38;
+-  localparam int CONFIG_WIDTH = 34;
++  localparam int CONFIG_WIDTH = 39;
    localparam int STATUS_WIDTH = 98;
  
    // After its own reset each side waits this many cycles before it opens or takes a
@@ -186,23 +186,23 @@ index b322d7d..860fbf7 100644
    );
  
    always_ff @(posedge config_transfer_clock) begin
--    config_transfer <= {restart_pending, committed_pitch, committed_origin};
-+    config_transfer <= {committed_ring_down, restart_pending, committed_pitch, committed_origin};
+-    config_transfer <= {!config_request, restart_pending, committed_pitch, committed_origin};
++    config_transfer <= {committed_ring_down, !config_request, restart_pending, committed_pitch, committed_origin};
    end
  
    // CONFIGURATION TRANSFER, CORE SIDE
-@@ -306,8 +326,9 @@ module register_file (
-       config_origin <= '0;
+@@ -308,8 +328,9 @@ module register_file (
        config_pitch <= '0;
        config_restart_flag <= 1'b0;
+       config_tag <= 1'b0;
 +      config_ring_down <= '0;
      end else begin
--      {config_restart_flag, config_pitch, config_origin} <= config_transfer;
-+      {config_ring_down, config_restart_flag, config_pitch, config_origin} <= config_transfer;
+-      {config_tag, config_restart_flag, config_pitch, config_origin} <= config_transfer;
++      {config_ring_down, config_tag, config_restart_flag, config_pitch, config_origin} <= config_transfer;
      end
    end
  
-@@ -441,6 +462,7 @@ module register_file (
+@@ -445,6 +466,7 @@ module register_file (
          INDEX_PITCH: ahb_hrdata = {16'd0, pitch};
          INDEX_COMMITTED: ahb_hrdata = {committed_pitch, committed_origin};
          INDEX_RESTART: ahb_hrdata = {28'd0, committed_restart};

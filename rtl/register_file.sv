@@ -47,7 +47,7 @@ module register_file (
   localparam logic [3:0] INDEX_SLICES = 4'hA;
   localparam logic [3:0] INDEX_FLAGS = 4'hB;
 
-  localparam int CONFIG_WIDTH = 33;
+  localparam int CONFIG_WIDTH = 34;
   localparam int STATUS_WIDTH = 98;
 
   // After its own reset each side waits this many cycles before it opens or takes a
@@ -266,7 +266,7 @@ module register_file (
   );
 
   always_ff @(posedge config_transfer_clock) begin
-    config_transfer <= {restart_pending, committed_pitch, committed_origin};
+    config_transfer <= {!config_request, restart_pending, committed_pitch, committed_origin};
   end
 
   // CONFIGURATION TRANSFER, CORE SIDE
@@ -276,6 +276,7 @@ module register_file (
   logic config_capture_clock;
   logic config_captured;
   logic config_restart_flag;
+  logic config_tag;
 
   sync_bit u_config_request_sync (
     .clock    (core_clock),
@@ -306,8 +307,9 @@ module register_file (
       config_origin <= '0;
       config_pitch <= '0;
       config_restart_flag <= 1'b0;
+      config_tag <= 1'b0;
     end else begin
-      {config_restart_flag, config_pitch, config_origin} <= config_transfer;
+      {config_tag, config_restart_flag, config_pitch, config_origin} <= config_transfer;
     end
   end
 
@@ -319,7 +321,9 @@ module register_file (
     end
   end
 
-  assign config_restart = config_captured && config_restart_flag;
+  // The tag is the request that came with the load. A fabric reset drops the
+  // request with no load, and the transfer taken again then counts no restart.
+  assign config_restart = config_captured && config_restart_flag && (config_tag == config_acknowledge);
 
   sync_bit u_config_acknowledge_sync (
     .clock    (fabric_clock),

@@ -40,7 +40,7 @@ reason = "The core reset is asserted asynchronously and released through the res
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.config_transfer"]
-to = ["u_register_file.config_origin", "u_register_file.config_pitch", "u_register_file.config_restart_flag"]
+to = ["u_register_file.config_origin", "u_register_file.config_pitch", "u_register_file.config_restart_flag", "u_register_file.config_tag"]
 reason = "Held configuration snapshot, still while a request is open, captured through a clock gate enabled by the synchronized request. It loads only from registers that a fabric reset clears in a timed cycle after a registered assertion, with its load enable, so no reset leaves it partly cleared or moves it while the core captures it."
 
 [[crossing]]
