@@ -121,8 +121,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # ring-down revision as an ECO on it, with their hand-off views, then judged. The project's own checks
 # run even after a failed judgement, and a missing one fails.
 # SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_CHECKS := check-floorplan scan-sim xcheck targets
-ECO_CHECKS := check-eco-frozen eco-scan-sim eco-xcheck eco-targets
+SIGNOFF_CHECKS := check-floorplan scan-sim xcheck reset-race targets
+ECO_CHECKS := check-eco-frozen eco-scan-sim eco-xcheck eco-reset-race eco-targets
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -187,13 +187,18 @@ CHECKS_DIR := $(CURDIR)/build/checks
 CHECKS_DB = $(or $(FLOW_DB),$(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.odb 5_2_route.odb 4_cts.odb 3_place.odb))))
 CHECKS_OPENROAD := openroad -threads 4 -no_init -exit
 
-.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest targets targets-selftest
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest reset-race targets targets-selftest
 
 scan-sim:
 	scripts/scan_sim.sh "$(CHECKS_DB)" $(CHECKS_DIR)/scan_sim
 
 xcheck:
 	scripts/xcheck.sh . $(CHECKS_DIR)/xcheck
+
+# Each reset asserted across the loads of both transfer registers, on the
+# routed netlist with its delays at slow (the finish stage adds only fill).
+reset-race: $(FLOW_DIR)/6_final.odb
+	scripts/reset_race.sh $< $(basename $(ECO_LAST)).slow.spef $(CHECKS_DIR)/reset_race
 
 # A routed database is judged on the extraction of the flow's last routed
 # stage (the finish stage adds only fill).
@@ -391,13 +396,16 @@ eco-handoff: $(ECO_DIR)/6_final.slow.spef $(ECO_DIR)/6_final.gds
 	ls -l $(ECO_HANDOFF_DIR)
 
 # The project's own checks on the ring-down revision
-.PHONY: eco-scan-sim eco-xcheck eco-targets
+.PHONY: eco-scan-sim eco-xcheck eco-reset-race eco-targets
 
 eco-scan-sim:
 	scripts/scan_sim.sh $(ECO_DIR)/6_final.odb $(CHECKS_DIR)/eco_scan_sim
 
 eco-xcheck:
 	scripts/xcheck.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_xcheck 56410101
+
+eco-reset-race: $(ECO_DIR)/6_final.slow.spef
+	scripts/reset_race.sh $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.slow.spef $(CHECKS_DIR)/eco_reset_race
 
 # Release 1.0's area and power of the ring-down revision (signoff_release)
 eco-targets: $(ECO_DIR)/6_final.slow.spef

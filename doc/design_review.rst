@@ -128,8 +128,12 @@ it. Bench runs are named by their ``+test=`` argument.
      - serious
      - A commit is copied at once into committed registers that reset to
        rendering off. The unreset transfer register loads from them only
-       when no request is open.
-     - bench ``power_up``
+       when no request is open. The registers behind each transfer register
+       and its handshake clear on a reset whose assertion is registered in
+       their own domain, so no reset assertion can load a partly cleared
+       group or move the transfer register while the far side captures it.
+     - bench ``power_up``; ``make reset-race`` and ``make eco-reset-race``
+       on the routed netlists
    * - D2
      - A second pullback that starts below the first one's last position
        renders nothing, or renders slices between unrelated frames.
@@ -222,7 +226,7 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
      - None in the target, which counts gate pins by definition. The
        routed block of ``signoff_release11`` reads 0.591 ns over registers
        and gate pins and 0.487 ns over registers alone, and the miss stands
-       in ``signoff/pending``.
+       in ``tb/pending``.
      - ``make targets`` (core_clk skew at slow)
    * - C3
      - The SRAM clock lead, taken at each capture register, spans 0.35 to
@@ -258,7 +262,7 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        is placed.
      - serious
      - None in the target, as for C2. The routed block reads 0.290 ns, and
-       the miss stands in ``signoff/pending``.
+       the miss stands in ``tb/pending``.
      - ``make targets`` (fabric_clk skew at slow)
    * - C6
      - SRAM input hold is worst at slow, not at fast. A 1024x64 macro holds
@@ -286,5 +290,5 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
      - moderate
      - Not taken. The 50 um leaf span that clock-pin slew needed made
        1,332 gate copies, and the routed block reads 54.24%, which stands in
-       ``signoff/pending``.
+       ``tb/pending``.
      - ``make targets`` (routed utilization)

@@ -82,7 +82,9 @@ Clocks and resets
   inside the block through a two-stage synchronizer.
 - ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as
   AHB-Lite requires. The block times its recovery and removal against the
-  same 6.7 ns budget as the bus.
+  same 6.7 ns budget as the bus. It may be asserted at any time and must
+  stay low over at least one rising edge of ``fabric_clk``. The registers
+  take it at that edge, and the read data is 0 from the assertion.
 - A reset of either domain alone is allowed during traffic. The
   pass-through never resets.
 
@@ -126,7 +128,8 @@ Test
 Software
 --------
 
-- Rendering is off after a fabric reset. Software writes ``ORIGIN`` and
+- Rendering is off after a fabric reset, from the first rotation that comes
+  10 fabric cycles or more after its release. Software writes ``ORIGIN`` and
   ``PITCH`` and then sets ``COMMIT`` bit 0. The block applies the committed
   group at the next pair of frames, never within a pair.
 - A new pullback is announced by a commit with ``COMMIT`` bit 1 set. The

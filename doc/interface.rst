@@ -202,16 +202,18 @@ Voxel output
 
 AXI4-Stream with ``tvalid``, ``tready``, ``tdata``, ``tlast`` and ``tuser``.
 Once ``voxel_tvalid`` is high it stays high, with the beat unchanged, until
-``voxel_tready`` takes it. Stalling the output stalls the raster counter
-only, never the line input. A core reset drops the beats not yet taken.
+``voxel_tready`` takes it. Stalling the output stalls the raster counter.
+The line input waits only when a complete frame waits for a pair that the
+stall keeps from finishing. A core reset drops the beats not yet taken.
 
 AHB-Lite registers
 ------------------
 
 The slave answers every transfer with no wait state and OKAY. Reads of an
 unlisted address return 0 and writes to it, or to a read-only register, are
-ignored. Writes honour ``hsize`` and ``haddr[1:0]`` byte lanes. A read in the
-transfer after a write to the same register returns the written value.
+ignored. Bits that no table lists read 0 and ignore writes. Writes honour
+``hsize`` and ``haddr[1:0]`` byte lanes. A read in the transfer after a
+write to the same register returns the written value.
 ``ahb_hrdata`` is 0 in every cycle that is not the data phase of a read.
 
 .. list-table::
@@ -272,17 +274,21 @@ transfer after a write to the same register returns the written value.
    * - 0x2C
      - ``FLAGS``
      - RO
-     - bit 0 an empty pair was seen, bit 1 a slice is rendering, 3:2 frames
-       held (0 to 2)
+     - bit 0 an empty pair was seen since the core reset, bit 1 a slice is
+       rendering, 3:2 frames in the rendered pair (0 to 2), not counting a
+       frame that waits for rotation
      - 0
 
 Status registers (0x20 to 0x2C) show the core's state as last transferred,
-a few fabric cycles old. Counters wrap.
+at most 12 fabric cycles old while both domains run out of reset. Counters
+wrap. A core reset clears every status field to 0.
 
 A write to ``COMMIT`` with bit 0 set copies ``ORIGIN`` and ``PITCH`` into the
 committed group in the same cycle. With bit 1 also set, the restart count
 advances by one, and the core renders nothing in the pair that applies it and
-starts afresh from that pair's newer frame. Bit 1 without bit 0 does nothing.
+starts afresh from that pair's newer frame. Every restart counts, however
+many are committed between two rotations, so a count that has wrapped back to
+its value still restarts. Bit 1 without bit 0 does nothing.
 
 Where requests meet
 -------------------

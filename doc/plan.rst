@@ -107,7 +107,9 @@ held as a 16-bit word). The writer writes line ``l``'s sum to profile address
 
 ``line_in_ready`` is low during a core reset and while a complete accepted
 frame waits for its plane to join the rendered pair. It rises in the cycle
-after the rotation (below) frees the next fill plane.
+after the rotation (below) frees the next fill plane. At the ports, it rises
+within 8 cycles of the frame's last beat, or before the last beat of the
+rendered pair's last slice is taken if that comes later.
 
 Memories and the bank scheme
 ----------------------------
@@ -200,10 +202,14 @@ output is not stalled.
 Slice sequencing
 ----------------
 
-Configuration reaches the core as a snapshot of ``origin``, ``pitch`` and a
-4-bit ``restart`` count (``interface.rst``). The core applies the latest
-snapshot it has received at each rotation, before the pair's first slice, so
-one pair never mixes two settings. A ``pitch`` of 0 means rendering is off.
+Configuration reaches the core as a snapshot of ``origin`` and ``pitch``
+(``interface.rst``), with a flag that is set when at least one restart was
+committed since the previous snapshot. The core keeps a restart pending from
+the snapshot that brings it until the next rotation, so no restart is lost
+however many are committed between two rotations. The core applies the
+latest snapshot it has received at each rotation, before the pair's first
+slice, so one pair never mixes two settings. A ``pitch`` of 0 means
+rendering is off.
 
 The sequencer keeps one next-slice position ``next``, which only advances,
 and a flag ``started``. Positions are 16-bit and compared modulo 2^16, which
@@ -212,9 +218,9 @@ holds for steps under 32,768. ``signed(d)`` below reads ``d mod 2^16`` as a
 positions of the A and B frames:
 
 1. If fewer than two frames are held, nothing renders.
-2. If the applied ``restart`` differs from the one applied at the previous
-   rotation, ``started`` is cleared and nothing renders in this pair. The
-   next pair then starts afresh from its A frame, which is this pair's B.
+2. If a restart has reached the core since the previous rotation,
+   ``started`` is cleared and nothing renders in this pair. The next pair
+   then starts afresh from its A frame, which is this pair's B.
 3. If ``pitch`` is 0, ``started`` is cleared and nothing renders.
 4. If ``signed(zB - zA) <= 0``, nothing renders and the status flag
    ``empty_pair`` is set.
@@ -227,9 +233,10 @@ positions of the A and B frames:
 
 Notes on these steps:
 
-- The applied ``restart`` is recorded at every rotation, also while fewer
-  than two frames are held, so a restart committed before the second frame
-  after a core reset has no effect.
+- Every rotation takes the pending restart, also while fewer than two
+  frames are held, so a restart committed before the first frame after a
+  core reset is accepted has no effect. A core reset clears the pending
+  restart.
 - An empty pair (step 4) leaves ``next`` and ``started`` unchanged. A pair
   stopped by step 2 or 3 does not set ``empty_pair``.
 - A commit without a restart keeps the running grid, so a new ``origin``
@@ -240,8 +247,8 @@ Notes on these steps:
 
 The first slice of a pair starts only once plane B's offset is valid. A
 slice's weight is ``w = floor(256 (z - zA) / (zB - zA))`` (0 to 255), from a
-sequential divider before the slice starts. Between slices the output may be
-idle for a few tens of cycles.
+sequential divider before the slice starts. With ``voxel_tready`` high, the
+output is idle for at most 30 cycles between two slices of a pair.
 
 Voxel computation
 -----------------
@@ -346,14 +353,16 @@ asynchronously.
   ``voxel_tvalid`` are low from the reset's assertion until the cycle after
   the synchronized release. The fabric registers keep their values, status
   reads return the last status transferred, and after the reset the core
-  takes the fabric's latest committed settings within a few fabric cycles,
-  always before its first rotation.
+  takes the fabric's latest committed settings within 12 fabric cycles of
+  the release, always before its first rotation.
 - ``fabric_rst_n`` is the AHB reset, which the system releases synchronously
   to ``fabric_clk``, so the fabric domain has no synchronizer. A fabric reset
-  alone returns every register to its reset value, which commits rendering off
-  (``pitch`` 0) to the core. The core applies it at its next rotation, and
-  slices already under way finish. An access in the first cycle after the
-  release is taken.
+  alone returns every register to its reset value. Once the reset is
+  released, this commits rendering off (``pitch`` 0) to the core, which
+  applies it at its next rotation, and slices already under way finish. A
+  rotation while the reset is held applies the last complete snapshot that
+  the core received. An access in the first cycle after the release is
+  taken.
 - The pass-through registers have no reset, so neither reset interrupts the
   stream or its two-cycle latency.
 - No port accepts a transfer while the logic behind it is in reset.
@@ -364,8 +373,24 @@ A commit copies the configuration group at once into committed registers,
 which reset to rendering off. A transfer register, with no reset, is loaded
 from them only when no request is open, and holds still while one is open. A
 new request is opened whenever none is, so the core converges on the latest
-commit. An AHB access never waits on the core domain. Status crosses the same
-way in the other direction.
+commit. The configuration transfer also carries the request of its load, so
+that a transfer taken again after a fabric reset, which drops the request
+with no load, brings no second restart.
+
+A transfer register must never load from a group that a reset is clearing,
+and the far side must never capture one while it changes. The registers that
+feed each transfer register, its settle count, its request and the
+synchronizer of its acknowledge therefore clear on a reset whose assertion
+is registered at the first clock edge of their domain that sees it. They
+clear in one timed cycle together with the load enable, and are released
+with the domain's reset. In the fabric domain this covers every register
+but the read strobe, which stays on ``fabric_rst_n`` so that the read data
+is 0 from the assertion. In the core domain it covers the status registers,
+and a third stage of the core reset synchronizer samples ``core_rst_n``
+ahead of the reset tree, so it has seen the assertion before any register
+that the tree clears can pass a cleared value on. A commit reaches the core within 10 fabric cycles of the end of its
+data phase. An AHB access never waits on the core domain. Status crosses the
+same way in the other direction.
 
 Every register is a scan flop. Clock gates are sg13g2_slgcp_1 with the test
 enable on ``scan_en``. There are eight chains, seven on ``core_clk`` and one
@@ -680,10 +705,13 @@ on the extraction (``runs/eco.rst``).
 RTL freeze
 ----------
 
-The RTL is frozen at commit a63900f, the last change to ``rtl/``. The first
-whole sign-off run of the routed block found no miss whose cause lies in
-the RTL (``runs/signoff_first.rst``). From now on an RTL change needs a
-reason from a report, a review or a failing test. The outline derived above
+The RTL is frozen at commit a63900f. The first whole sign-off run of the
+routed block found no miss whose cause lies in the RTL
+(``runs/signoff_first.rst``). From then on an RTL change needs a reason from
+a report, a review or a failing test. Two have been made: the plane ring's
+write-data copies per plane (7b82c71), and the restart flag with the
+registered reset assertions of the transfer logic (d56f53d and 18dd6a8),
+which a new run of the base revision and of its ring-down ECO lays out. The outline derived above
 (3,418.08 x 2,192.40 um) is fixed in the flow settings from the freeze on,
 and the placed cell area at the freeze, 708,681 um2, gives 52.56%.
 
