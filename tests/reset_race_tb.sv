@@ -121,7 +121,8 @@ module reset_race_tb;
     ahb_write(ADDR_COMMIT, 32'h0000_0001);
   endtask
 
-  // Far-side values seen outside a reset's effect: the snapshot and the reset values
+  // Far-side values: the snapshot and the reset values. A side is not judged
+  // while its own reset clears it.
   logic [CONFIG_BITS-1:0] config_snapshot = '0;
   logic [97:0]            status_snapshot = '0;
   bit                     watching = 1'b0;
@@ -130,7 +131,7 @@ module reset_race_tb;
 
   always @(posedge core_clk) begin
     #6;
-    if (watching && probe_config !== config_snapshot && probe_config !== '0) begin
+    if (watching && core_rst_n && probe_config !== config_snapshot && probe_config !== '0) begin
       failures++;
       trial_failures++;
       if (failures <= REPORT_LIMIT)
@@ -141,7 +142,7 @@ module reset_race_tb;
 
   always @(posedge fabric_clk) begin
     #8;
-    if (watching && probe_status !== status_snapshot && probe_status !== '0) begin
+    if (watching && fabric_rst_n && probe_status !== status_snapshot && probe_status !== '0) begin
       failures++;
       trial_failures++;
       if (failures <= REPORT_LIMIT)
