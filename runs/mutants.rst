@@ -184,3 +184,39 @@ reset, and what it loads is loaded again at the next real slice start. With
 ``group_wraps`` stuck at 1 the correlation waits for two lines of the queue
 in every group, and the queue's read-ahead always holds two, so the first
 beat still comes 1,520 cycles after frame B.
+
+Mended RTL
+----------
+
+The restart flag and the registered reset assertions (d56f53d, 18dd6a8)
+moved the status registers into blocks of their own and added the reset
+synchronizer's assertion stage. ``signoff run --only
+lock,design,bench,coverage,mutants`` on 18dd6a8 (-j 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - ring-down
+   * - mutants over all modules
+     - 28 of 30 (bar 26)
+     - 27 of 30 (bar 26)
+   * - mutants in control logic
+     - 15 of 20 (bar 14)
+     - 15 of 20 (bar 14)
+
+Survivors that the sections above do not name, listed and not mended,
+since the benches are locked:
+
+- ``'!reset_n_in' stuck at 1`` in ``u_core_reset_sync.assertion_stage``
+  (both revisions). The status registers then clear with the core reset
+  itself, which a zero-delay bench cannot tell apart. Only the reset race
+  sweep on a routed netlist could show it, and that sweep was not run on
+  this mutant.
+- ``core_settle[2]`` inverted in the settle counter's increment (both
+  revisions). The count then steps 0, 5, 2, 7, 4 and reaches its end value
+  after four cycles as the design does, so no bench can tell them apart.
+- ``applied_pitch != 16'd0`` stuck at 1 in the ``empty_pair`` condition
+  (ring-down only). The ring-down bench has no empty pair while rendering
+  is off; the base bench kills this mutant.
