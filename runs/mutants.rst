@@ -206,17 +206,14 @@ lock,design,bench,coverage,mutants`` on 18dd6a8 (-j 4):
      - 15 of 20 (bar 14)
      - 15 of 20 (bar 14)
 
-Survivors that the sections above do not name, listed and not mended,
-since the benches are locked:
+The survivors are those named above (``core_settle`` bit 2 among them) and
+two that are new, listed and not mended, since the benches are locked:
 
 - ``'!reset_n_in' stuck at 1`` in ``u_core_reset_sync.assertion_stage``
   (both revisions). The status registers then clear with the core reset
   itself, which a zero-delay bench cannot tell apart. Only the reset race
   sweep on a routed netlist could show it, and that sweep was not run on
   this mutant.
-- ``core_settle[2]`` inverted in the settle counter's increment (both
-  revisions). The count then steps 0, 5, 2, 7, 4 and reaches its end value
-  after four cycles as the design does, so no bench can tell them apart.
 - ``applied_pitch != 16'd0`` stuck at 1 in the ``empty_pair`` condition
   (ring-down only). The ring-down bench has no empty pair while rendering
   is off; the base bench kills this mutant.
