@@ -62,21 +62,21 @@ Clocks and resets
        - typical
        - fast
      * - ``core_clk``, base
-       - 1.264 to 1.965 ns
-       - 0.810 to 1.280 ns
-       - 0.557 to 0.893 ns
+       - 1.259 to 1.958 ns
+       - 0.806 to 1.280 ns
+       - 0.555 to 0.894 ns
      * - ``core_clk``, ring-down
-       - 1.264 to 1.965 ns
-       - 0.811 to 1.280 ns
-       - 0.557 to 0.893 ns
+       - 1.285 to 1.984 ns
+       - 0.824 to 1.298 ns
+       - 0.567 to 0.906 ns
      * - ``fabric_clk``, base
-       - 0.959 to 1.112 ns
-       - 0.617 to 0.715 ns
-       - 0.429 to 0.491 ns
+       - 0.890 to 1.131 ns
+       - 0.573 to 0.729 ns
+       - 0.400 to 0.503 ns
      * - ``fabric_clk``, ring-down
-       - 0.980 to 1.175 ns
-       - 0.630 to 0.752 ns
-       - 0.436 to 0.514 ns
+       - 0.897 to 1.164 ns
+       - 0.577 to 0.747 ns
+       - 0.403 to 0.513 ns
 
 - ``core_rst_n`` may be asserted and released at any time. It is released
   inside the block through a two-stage synchronizer.

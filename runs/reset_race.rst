@@ -74,6 +74,9 @@ Sweeps in 100 ps steps, -3.0 to +4.0 ns:
    * - release 1.1 flow, base, final (rebuilt at 464b3e1)
      - 14 of 71, from -1.7 to -0.4 ns
      - 10 of 71, from -2.8 to -0.9 ns
+   * - release 1.1 flow, ring-down ECO, final (rebuilt at 464b3e1)
+     - 14 of 71, from -1.7 to -0.4 ns
+     - 10 of 71, from -2.8 to -0.9 ns
    * - mended base, routed before post-route repair (18dd6a8)
      - 0 of 71
      - 0 of 71

@@ -35,3 +35,7 @@ signoff_release11_clean,0edf4e9,sign-off,0.496,,,0.048,0,0,841372,54.24,clean cl
 signoff_release11_clean_eco,0edf4e9,ECO sign-off,0.496,,,0.048,0,0,844268,54.28,ring-down ECO of 48f6fec in the same clean run; --release SIGNOFF PASS; then --record in the second clone; see runs/signoff_release11.rst
 extra_drc_base,0edf4e9,extra DRC,,,,,,0,,,signoff run --only drc -j 1 with extra_rules = true on the closing base GDS (equal to the clean release run's); 10129 s; maximum rule set 0 errors
 extra_drc_eco,0edf4e9,extra DRC,,,,,,0,,,the same on the ring-down GDS of the 48f6fec ECO (equal to the clean release run's); 10102 s; maximum rule set 0 errors
+reset_race_release11,464b3e1,reset race,,,,,,,,,release 1.1 flow rebuilt; make reset-race at 100 ps steps fails 14 of 71 configuration and 10 of 71 status trials on the base and on the ring-down ECO; see runs/reset_race.rst
+signoff_release12_start,d56f53d,clock tree,,,,,,,,,stopped: cts.tcl found no core reset mux behind the synchronizer; reset roots now found by net name (18dd6a8); see runs/signoff_release12.rst
+signoff_release12,18dd6a8,sign-off,0.459,,,0.049,0,0,847029,54.32,mended RTL laid out anew; --record then --release SIGNOFF PASS; reset-race pass (2802 trials); own targets fail (skew 0.619 ns; 10 SRAM leads; 1077 delay cells; utilization 54.32%); see runs/signoff_release12.rst
+signoff_release12_eco,18dd6a8,sign-off,0.456,,,0.048,0,0,851580,,ring-down ECO on signoff_release12; --release SIGNOFF FAIL: clocks (158.5 ps clock-pin slew on config_ring_down[2]) and frozen (lane registers renamed; table corrected and passes with --only frozen); see runs/signoff_release12.rst

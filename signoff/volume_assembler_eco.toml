@@ -14,9 +14,10 @@ gds = "build/flow_eco/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_*_flop_*", "*ring_down*", "u_register_file.config_transfer[36]*", "u_register_file.config_transfer[37]*",
-    "u_register_file.config_transfer[38]*", "u_register_file.config_transfer[39]*", "u_register_file.config_transfer[40]*"]
-reason = "The revision's 27 new registers join existing clock leaves, and the spare flops that some of them reuse leave the tree under their spare names. The clock stage gives no spare flop a leaf of its own, so every leaf keeps a register. No clock cell is added, moved or resized."
+except = ["spare_*_flop_*", "*ring_down*", "u_register_file.config_transfer[34]*", "u_register_file.config_transfer[35]*",
+    "u_register_file.config_transfer[36]*", "u_register_file.config_transfer[37]*", "u_register_file.config_transfer[38]*",
+    "u_plane_ring.lane_a*$_SDFF_PP0_*"]
+reason = "The revision's new registers join existing clock leaves: the radius and its transfer bits, and the lane select registers that the radius clears, which synthesis now names anew as registers with a synchronous clear. The spare flops that some of them reuse leave the tree under their spare names. The clock stage gives no spare flop a leaf of its own, so every leaf keeps a register. No clock cell is added, moved or resized."
 
 [[allow]]
 what = "constant_output"

@@ -1,0 +1,140 @@
+Release 1.2: both revisions laid out on the mended RTL
+=====================================================
+
+The restart flag and the registered reset assertions of the transfer logic
+(d56f53d, 18dd6a8; ``runs/reset_race.rst``) changed the RTL of both
+revisions. Rather than an ECO on the release 1.1 layout, the base was run
+anew from synthesis with the flow of release 1.1, and the ring-down ECO made
+on it by the same scripts, on a fresh build folder at seven threads
+(``make gds eco-rtl eco-ring-down-gds handoff eco-handoff`` at 18dd6a8, then
+the committed hand-off views renewed and the records written by ``signoff
+run --record`` on the figure checks alone, and ``make signoff-judge
+SIGNOFF_FLAGS=--release``).
+
+Flow
+----
+
+The first start stopped in the clock tree stage::
+
+    Error: cts.tcl, 275 cannot find the core reset mux behind the reset synchronizer
+
+Synthesis no longer put a mux2 behind the second synchronizer stage, since
+that stage now also feeds the registered reset. The removal repair now finds
+each reset root by the net named after its RTL signal, and repairs each on
+its own removal paths (``flow/reset_release.tcl``)::
+
+    Reset core_reset_n: removal 0.206 ns at fast, recovery 5.192 ns at slow
+    Reset u_register_file.fabric_registered_reset_n: removal 0.624 ns at fast, recovery 4.838 ns at slow
+    Reset core_registered_reset_n: removal 0.337 ns at fast, recovery 6.825 ns at slow
+
+Post-route repair (``flow/logs/5_eco_report_2.log``)::
+
+    slow  max worst slack   0.460 ns, 0 violating endpoints
+    slow  min worst slack   0.249 ns, 0 violating endpoints
+    fast  max worst slack   3.076 ns, 0 violating endpoints
+    fast  min worst slack   0.049 ns, 0 violating endpoints
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 1.1
+     - base 1.2
+     - ring-down 1.1
+     - ring-down 1.2
+   * - ``signoff run --release``
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``, 31 passed
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF FAIL``: ``clocks``, ``frozen`` (30 passed)
+   * - setup slack, slow
+     - +0.496 ns
+     - +0.459 ns
+     - +0.496 ns
+     - +0.456 ns
+   * - hold slack, worst
+     - +0.048 ns
+     - +0.049 ns
+     - +0.048 ns
+     - +0.048 ns
+   * - cell area
+     - 841,372 um2
+     - 847,029 um2
+     - 844,268 um2
+     - 851,580 um2
+   * - power
+     - 94.54 mW
+     - 94.74 mW
+     - 94.24 mW
+     - 94.54 mW
+   * - wire length
+     - 4.159 m
+     - 4.265 m
+     - 4.184 m
+     - 4.295 m
+   * - synthesized cells
+     - 37,298
+     - 37,295
+     - 37,462
+     - 37,885
+
+The ring-down revision failed two checks:
+
+- ``clocks``: clock-pin slew 158.54 ps at typical (at most 150) on
+  ``u_register_file.config_ring_down[2]``, 12 of 6,304 clock pins over, in
+  both modes. The ECO placed that new capture flop 71 um from the copy of the
+  capture gate that clocks it (``u_cell_copy_2``, six loads); the re-leaf step
+  moves a new flop only to a nearer leaf with under six loads, and the copies
+  with room (three to four loads) stand 98 um or more away. Not mended in
+  this release; listed in ``tb/pending``.
+- ``frozen``: the clock tree gained 16 lane select registers
+  (``u_plane_ring.lane_a[16..31]``) that the patched RTL synthesizes with a
+  synchronous clear under new names, and two names of the table belonged to
+  the release 1.1 transfer width. The table now lists the new names and the
+  transfer bits 34 to 38; ``signoff run --only frozen`` then passes (6 of 6).
+  The whole ring-down configuration was not run again after that change.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base
+     - ring-down
+   * - ``check-floorplan``, ``check-eco-frozen``
+     - pass (utilization 52.88% placed)
+     - pass, 153 moved, 0 resized, 165 removed of 48,817 (0.65%)
+   * - ``scan-sim``
+     - pass, 8 chains
+     - pass, 8 chains
+   * - ``xcheck``
+     - pass
+     - pass
+   * - ``reset-race``
+     - pass, 1,401 configuration and 1,401 status trials
+     - pass, 1,401 configuration and 1,401 status trials
+   * - ``targets``
+     - fail: 15 misses (below)
+     - fail: 16 misses, utilization 54.38%, core_clk skew 0.619 ns, fabric_clk
+       skew 0.352 ns, 1,159 delay cells, clock-pin slew 0.159 ns (core_clk) and
+       0.152 ns (fabric_clk) at typical
+
+Own targets of the base (``make targets``)::
+
+    Clock core_clk: 6039 registers at 1.561 to 2.020 ns, 1280 clock gates at 1.402 to 1.765 ns, skew 0.619 ns, insertion delay 2.020 ns
+    SRAM leads 0.274 to 0.424 ns, 10 of 14 outside 0.45 +/- 0.10 ns
+    Clock fabric_clk: 224 registers at 0.947 to 1.187 ns, 64 clock gates at 0.863 to 0.928 ns, skew 0.324 ns
+    FAIL: 2 padding chains in the clock trees, the target is none
+    FAIL: 1077 delay cells in the block, the target is at most 300
+    FAIL: utilization 54.32% is outside 52% +/- 2 points
+    FAIL: clock-pin slew of core_clk reaches 0.142 ns at typical, the target is 0.135 ns
+    Power: 94.744 mW, clock 12.622 mW
+    check_figures: meets the area, power and slack targets
+
+Not run on this layout: the kit's extra DRC decks (2 h 49 min each on one
+core in release 1.1), and a second clean clone for the build comparison.

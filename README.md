@@ -13,10 +13,10 @@ port and register reference `doc/interface.rst`, and the integration notes
 
 ![routed layout](runs/routed.png)
 
-Routed layout of the base revision from the closing run `signoff_release11`
-(flow commit 9d0fcf0, `runs/routed.png`; the planned clock tree is
-`runs/clock_plan3.png`, and the first layout, of a041d91, is
-`runs/routed_first.png`).
+Routed layout of the base revision from the closing run `signoff_release12`
+(flow commit 18dd6a8, `runs/routed.png`; the ring-down revision is
+`runs/eco_ring_down.png`, the planned clock tree is `runs/clock_plan3.png`,
+and the first layout, of a041d91, is `runs/routed_first.png`).
 
 ## Releases
 
@@ -24,8 +24,52 @@ Routed layout of the base revision from the closing run `signoff_release11`
 |---|---|---|---|
 | 1.0 | 431ad84 | first hand-off of both revisions | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release.rst`) |
 | 1.1 | 0edf4e9 (flow inputs of 48f6fec; records in the commits after it) | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 0edf4e9: `SIGNOFF PASS` on both configurations (`runs/signoff_release11.rst`, Clean release run) |
+| 1.2, under way | flow inputs of 18dd6a8 | restart flag, registered reset assertions of the transfer logic, both revisions laid out anew | base: `SIGNOFF PASS` with the release bars; ring-down: not signed off (`runs/signoff_release12.rst`) |
 
 The repository holds no tags, so a release is named by its commit.
+
+## Release 1.2, under way
+
+Two defects in the configuration and status path needed RTL changes, on
+both revisions (`runs/reset_race.rst`):
+
+- Sixteen restart commits between two rotations brought the 4-bit restart
+  count back to its value, and the core saw no new pullback. The transfer
+  now carries a restart flag, and the core keeps a restart pending until
+  the next rotation. The locked bench's `restart` run, which failed on the
+  release 1.1 RTL, passes on the RTL and on both netlists of the base.
+- An asynchronous reset assertion could let a transfer register load from
+  a group that the reset was clearing, or move the request while the far
+  side captured. The registers behind each transfer register and its
+  handshake now clear on a reset whose assertion is registered in their own
+  domain. `make reset-race` and `make eco-reset-race` sweep each reset's
+  assertion across the transfer loads on the routed netlist with its
+  slow-corner cell delays; the release 1.1 netlists fail them in both
+  directions.
+
+The base was laid out anew from the mended RTL (flow commit 18dd6a8) and the
+ring-down ECO made on it, with the hand-off views of both rebuilt and
+committed. No ECO or metal-change script was tied to the release 1.1 layout:
+the post-route repair and the ring-down ECO are the same scripts on the new
+layout. The ring-down patch of release 1.1, made for the unmended RTL, is kept
+as `eco/release11/ring_down.patch`, outside the build and CI; it applies at
+464b3e1.
+
+| revision | `signoff run --release` | own checks |
+|---|---|---|
+| base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 31 checks passed | `check-floorplan`, `scan-sim`, `xcheck`, `reset-race` pass; `targets` fails on the own clock, delay-cell and utilization targets below |
+| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF FAIL`, 30 checks passed, `clocks` and `frozen` failed; `frozen` passes alone after the table's correction | `check-eco-frozen` (153 moved, 0 resized, 0.65% of instances), `eco-scan-sim`, `eco-xcheck`, `eco-reset-race` pass; `eco-targets` fails on the same targets and on clock-pin slew |
+
+The ring-down revision is not signed off. Its ECO put a new capture flop of
+the radius (`u_register_file.config_ring_down[2]`) 71 um from the copy of
+the capture gate that clocks it, on a leaf already at six loads, and twelve
+clock pins slew up to 158.5 ps at typical against 150. The ECO's re-leaf
+step moves a new flop only to a nearer leaf with under six loads, and none
+was nearer. The first frozen-table run also named the lane select registers
+that the radius clears, which synthesis now keeps apart for both planes and
+names anew, and two transfer bits that the narrower transfer no longer has;
+the table now lists them (`signoff/volume_assembler_eco.toml`), and that
+correction has been judged only by `signoff run --only frozen`.
 
 ## Release 1.1
 
@@ -42,7 +86,7 @@ Commits after 0edf4e9 change records and documents only.
 | ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 31 checks passed | `check-eco-frozen` (67 moved, 0 resized, 0.32% of instances), `eco-scan-sim`, `eco-xcheck` pass; `eco-targets` fails on the same targets |
 
 Since `targets` and `eco-targets` fail, `make signoff` exits with an error
-after both verdicts; both rows stand open in `signoff/pending`.
+after both verdicts; both rows stand open in `tb/pending`.
 
 The build is repeatable. A second clean clone of 0edf4e9 at another path,
 built side by side at the pinned seven threads, gave byte-identical stage
@@ -67,42 +111,46 @@ checkout:
 
 ## Targets and results
 
-Figures are from the closing run `signoff_release11` (base revision, its
-clean release run at 0edf4e9, whose outputs equal those of the closing
-build of flow commit 9d0fcf0) unless a row says otherwise; all runs are in `runs/runs.csv`. Own targets are measured by
-`make targets` on the routed block with the flow's extraction at slow.
+Figures are from the closing run `signoff_release12` of the base revision
+(flow commit 18dd6a8, judged with `signoff run --release` at the commit that
+records it) unless a row says otherwise; all runs are in `runs/runs.csv`.
+Own targets are measured by `make targets` on the routed block with the
+flow's extraction at slow.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_release11` bench |
-| size | about 30,000 cells | 30,191 logic cells, 37,298 synthesized with buffers; size check passes | `signoff_release11` |
-| die area (locked goal) | at most 7,616,000 um2 | 7,615,977 um2 (goals pass) | `signoff_release11` |
-| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 (own: at least release 1.0's +0.235 ns) | +0.496 ns | `signoff_release11` |
-| hold, 50 ps, every corner and mode | slack >= 0 | +0.048 ns worst (fast) | `signoff_release11` |
-| clock-pin slew at typical | at most 150 ps (own: 135 ps) | 145.7 ps at registers (sign-off); **164 ps** at an SRAM clock pin (own) | `signoff_release11` |
-| port skew | within 0.5 ns of the mean (own: 0.4 ns) | 0.158 ns | `signoff_release11` |
-| electrical limits (SRAM pins included) | within Liberty limits | pass | `signoff_release11` |
-| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24) | `signoff_release11` |
-| static IR drop, power | 3% per rail; own: power below release 1.0's 99.33 mW | 0.09%; 94.54 mW, of it clock 12.39 mW (17.09 in release 1.0) | `signoff_release11` |
-| routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release11` |
-| DRC, the kit's extra decks | clean | pass on both revisions' closing GDS, no marker in the maximum rule set | `extra_drc_base`, `extra_drc_eco` (`runs/signoff_release11.rst`, Extra DRC decks) |
-| coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.4% lines, 98.9% branches; 28 of 30, 16 of 20 | `signoff_release11` |
-| cell area | own: below release 1.0's 869,453 um2 | 841,372 um2 | `signoff_release11` |
-| utilization | 52%, which fixes the outline; own window 52% +/- 2 | **54.24% routed** | `signoff_release11` |
-| core_clk skew (own) | 0.3 ns over registers and clock-gate pins | **0.591 ns** (registers alone 0.487 ns) | `signoff_release11` |
-| SRAM clock lead (own) | 0.45 +/- 0.1 ns ahead of each macro's capture registers | **0.262 to 0.460 ns**, 8 of 14 outside | `signoff_release11` |
-| fabric_clk skew (own) | 0.2 ns | **0.290 ns** | `signoff_release11` |
-| core_clk insertion delay (own) | 2.5 ns | 2.025 ns | `signoff_release11` |
-| padding and delay cells (own) | no padding chains; about 300 delay cells | **1 chain of 2 cells; 1,056 delay cells** | `signoff_release11` |
+| slice time with `voxel_tready` high | at most 264,000 cycles | 262,140 | `signoff_release12` bench |
+| size | about 30,000 cells | 30,123 logic cells, 37,295 synthesized with buffers; size check passes | `signoff_release12` |
+| die area (locked goal) | at most 7,616,000 um2 | 7,615,977 um2 (goals pass) | `signoff_release12` |
+| core_clk setup, slow, 5% OCV, 0.3 ns uncertainty | slack >= 0 (own: at least release 1.0's +0.235 ns) | +0.459 ns | `signoff_release12` |
+| hold, 50 ps, every corner and mode | slack >= 0 | +0.049 ns worst (fast) | `signoff_release12` |
+| clock-pin slew at typical | at most 150 ps (own: 135 ps) | **142.1 ps** at a pass-through register | `signoff_release12` |
+| port skew | within 0.5 ns of the mean (own: 0.4 ns) | 0.177 ns | `signoff_release12` |
+| electrical limits (SRAM pins included) | within Liberty limits | pass | `signoff_release12` |
+| equivalence, RTL against netlist, crossings, gate-level bench | pass | pass (`equiv`, `rtl`, `crossings`, `gatesim` 24 of 24, the restart case included) | `signoff_release12` |
+| reset assertion against the transfer loads (own) | far side holds a complete snapshot or the reset values | pass, 2,802 trials in 5 ps steps (`make reset-race`) | `signoff_release12` |
+| static IR drop, power | 3% per rail; own: power below release 1.0's 99.33 mW | 0.09%; 94.74 mW, of it clock 12.62 mW | `signoff_release12` |
+| routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release12` |
+| DRC, the kit's extra decks | clean | not run on this layout; pass on both revisions' release 1.1 GDS | `extra_drc_base`, `extra_drc_eco` (`runs/signoff_release11.rst`) |
+| coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.5% lines, 99.0% branches; 28 of 30, 15 of 20 (`runs/mutants.rst`) | `signoff_release12` |
+| cell area | own: below release 1.0's 869,453 um2 | 847,029 um2 | `signoff_release12` |
+| utilization | 52%, which fixes the outline; own window 52% +/- 2 | **54.32% routed** | `signoff_release12` |
+| core_clk skew (own) | 0.3 ns over registers and clock-gate pins | **0.619 ns** | `signoff_release12` |
+| SRAM clock lead (own) | 0.45 +/- 0.1 ns ahead of each macro's capture registers | **0.274 to 0.424 ns**, 10 of 14 outside | `signoff_release12` |
+| fabric_clk skew (own) | 0.2 ns | **0.324 ns** | `signoff_release12` |
+| core_clk insertion delay (own) | 2.5 ns | 2.020 ns | `signoff_release12` |
+| padding and delay cells (own) | no padding chains; about 300 delay cells | **2 chains of 2 cells; 1,077 delay cells** | `signoff_release12` |
 
-The ring-down revision's figures are in `runs/signoff_release11.rst`.
+The ring-down revision's figures are in `runs/signoff_release12.rst`.
 
 ## Status
 
-The RTL was frozen at commit a63900f (`doc/plan.rst`, RTL freeze). One
-change has been made since, at 7b82c71: the plane ring keeps one copy of
+The RTL was frozen at commit a63900f (`doc/plan.rst`, RTL freeze). Two
+changes have been made since: at 7b82c71 the plane ring keeps one copy of
 its write-data registers per plane, so that each copy sits in the channel
-its macro row faces. The `rtl` and `equiv` checks pass on it.
+its macro row faces; at d56f53d and 18dd6a8 the restart flag and the
+registered reset assertions of the transfer logic (`runs/reset_race.rst`).
+The `rtl` and `equiv` checks pass on both revisions.
 
 Closed:
 
@@ -131,22 +179,26 @@ Closed:
   scan-sim`), the four-state reset check (`make xcheck`), the floorplan and
   scan targets (`make check-floorplan`), the build comparison
   (`scripts/compare_builds.sh`), and `make targets`, which measures the
-  clock, cell and power targets of release 1.1 on the routed block. Each
-  has a ring-down counterpart where it applies (`eco-scan-sim`,
-  `eco-xcheck`, `eco-targets`, `check-eco-frozen`).
+  clock, cell and power targets of release 1.1 on the routed block, and
+  `make reset-race`, which sweeps each reset's assertion across the
+  transfer loads on the routed netlist. Each has a ring-down counterpart
+  where it applies (`eco-scan-sim`, `eco-xcheck`, `eco-reset-race`,
+  `eco-targets`, `check-eco-frozen`).
 
 Open:
 
-- The own targets in bold above, listed in `signoff/pending` under
-  `targets` and `eco-targets`. They were missed after three tree plans and
+- The ring-down revision of release 1.2: sign-off fails on clock-pin slew
+  at one capture-gate copy (above, Release 1.2), listed in `tb/pending`.
+- The own targets in bold above, listed in `tb/pending` under `targets` and
+  `eco-targets`. They were missed after three tree plans and
   two leaf fixes. A gate pin leads its own registers by the leaf stage (0.1
   to 0.3 ns behind a one-strength gate), which no tree of this shape can
   hide from a skew taken over both; leaves of one or two registers, cut off
   by the 50 um span, arrive early; the SRAM clocks hang one level above the
-  taps and lead by 0.26 to 0.46 ns instead of 0.45; and the SRAM input
+  taps and lead by 0.27 to 0.42 ns instead of 0.45; and the SRAM input
   hold, 1.0 ns after `A_CLK` at slow (review row C6), still takes most of
-  the delay cells. The gate copies (1,332 for 76 gates) keep utilization
-  0.24 points above the window.
+  the delay cells. The gate copies (1,344 clock gates of both clocks in
+  the release 1.2 base) keep utilization 0.32 points above the window.
 - Sign-off does not check metal density, since the block has no metal fill.
 
 ## Building and testing
@@ -166,6 +218,7 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make eco-rtl` | the ring-down revision's RTL: `rtl/` with `eco/ring_down.patch` applied, in `build/eco/rtl/` |
 | `make eco-ring-down-gds` | the ring-down ECO on the base revision's routed database, into `build/flow_eco/` |
 | `make eco-handoff` | the ring-down revision's views, into `build/handoff_eco/` |
+| `make reset-race`, `make eco-reset-race` | each reset's assertion swept across the transfer loads on a routed netlist with its slow-corner cell delays (`RACE_START_PS`, `RACE_END_PS`, `RACE_STEP_PS`, `RACE_JOBS`) |
 | `scripts/compare_builds.sh A B` | compares two build folders of one commit stage by stage and names the first object that differs |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
 
