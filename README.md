@@ -37,7 +37,8 @@ both revisions (`runs/reset_race.rst`):
   count back to its value, and the core saw no new pullback. The transfer
   now carries a restart flag, and the core keeps a restart pending until
   the next rotation. The locked bench's `restart` run, which failed on the
-  release 1.1 RTL, passes on the RTL and on both netlists of the base.
+  release 1.1 RTL, passes on the RTL and on the netlists of both
+  revisions.
 - An asynchronous reset assertion could let a transfer register load from
   a group that the reset was clearing, or move the request while the far
   side captured. The registers behind each transfer register and its
@@ -62,12 +63,12 @@ as `eco/release11/ring_down.patch`, outside the build and CI; it applies at
 
 The ring-down revision is not signed off. Its ECO put a new capture flop of
 the radius (`u_register_file.config_ring_down[2]`) 71 um from the copy of
-the capture gate that clocks it, on a leaf already at six loads, and twelve
+the capture gate that clocks it, on a leaf of six loads, and twelve
 clock pins slew up to 158.5 ps at typical against 150. The ECO's re-leaf
 step moves a new flop only to a nearer leaf with under six loads, and none
 was nearer. The first frozen-table run also named the lane select registers
-that the radius clears, which synthesis now keeps apart for both planes and
-names anew, and two transfer bits that the narrower transfer no longer has;
+that the radius clears, which the patched RTL now synthesizes with a
+synchronous clear under new names, and two transfer bits that the narrower transfer no longer has;
 the table now lists them (`signoff/volume_assembler_eco.toml`), and that
 correction has been judged only by `signoff run --only frozen`.
 
