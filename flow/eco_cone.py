@@ -13,6 +13,8 @@ MASK = (1 << PATTERNS) - 1
 # its signature alone, since two different rare functions read alike there.
 RARE = 48
 FANOUT_LIMIT = 8
+# Loads a clock leaf may carry once new flops join it, where one has room
+LEAF_LOADS = 5
 GATE_RADIUS = 120.0
 FLOP_RADIUS = 250.0
 SCAN_DELAY = "sg13g2_dlygate4sd3_1"
@@ -784,12 +786,24 @@ def main():
             if current and clock_root(layout, cells, current) == record["clock"]:
                 record["leaf"] = current
                 continue
-        # One new flop a leaf, and leaves under six loads first, the nearest
-        # of them: a seventh register on a one-strength leaf driver slewed
-        # 0.17 ns at typical.
-        options = [(len(layout.loads[net]) >= 6, distance(center, record["position"]), net)
-                   for net, center in leaves[record["clock"]]
-                   if len(layout.loads[net]) + leaf_added[net] < FANOUT_LIMIT and leaf_added[net] == 0]
+        # Leaves that stay at five loads or fewer with the new flop come
+        # first, the nearest of them; then, one new flop a leaf, leaves under
+        # six loads; then any leaf with room. A seventh register on a
+        # one-strength leaf driver slewed 0.17 ns at typical, and a sixth
+        # that legalization put 30 to 35 um from its leaf's registers slewed
+        # 0.152 to 0.159 ns (release 1.2 trial, capture and transfer gates).
+        options = []
+        for net, center in leaves[record["clock"]]:
+            loads = len(layout.loads[net]) + leaf_added[net]
+            if loads >= FANOUT_LIMIT:
+                continue
+            if loads + 1 <= LEAF_LOADS:
+                tier = 0
+            elif leaf_added[net] == 0:
+                tier = 1 if len(layout.loads[net]) < 6 else 2
+            else:
+                continue
+            options.append((tier, distance(center, record["position"]), net))
         if not options:
             sys.exit(f"eco_cone: no clock leaf of {record['clock']} has room for {record['name']}")
         _, gap, net = min(options)
