@@ -247,10 +247,12 @@ model of the plan (2.49 ohm and 0.145 fF a micron).
        reads 0.135 ns with 50 um of wire and 0.146 ns with 70 um, over the
        0.135 ns target.
      - moderate
-     - The clock stage cuts leaves at 50 um. The ECO adds at most one flop
-       to a leaf, takes leaves under six loads first, places the flop among
-       the leaf's registers, and moves it to a nearer leaf of its kind when
-       legalization puts it more than 25 um from the driver.
+     - The clock stage cuts leaves at 50 um. The ECO puts a new flop only
+       on a leaf of its kind that stays at five loads or fewer with it, and
+       chooses leaf and row place together: the free place nearest one of
+       the leaf's pins, or a place held only by base logic cells, which
+       legalization pushes aside, where that is 10 um nearer. The flop is
+       locked there while the new logic is legalized.
      - ``make targets`` on the ECO's routed block (clock-pin slew at
        typical)
    * - C5

@@ -66,17 +66,17 @@ Clocks and resets
        - 0.806 to 1.280 ns
        - 0.555 to 0.894 ns
      * - ``core_clk``, ring-down
-       - 1.285 to 1.984 ns
-       - 0.824 to 1.298 ns
-       - 0.567 to 0.906 ns
+       - 1.262 to 1.960 ns
+       - 0.808 to 1.281 ns
+       - 0.556 to 0.894 ns
      * - ``fabric_clk``, base
        - 0.890 to 1.131 ns
        - 0.573 to 0.729 ns
        - 0.400 to 0.503 ns
      * - ``fabric_clk``, ring-down
-       - 0.897 to 1.164 ns
-       - 0.577 to 0.747 ns
-       - 0.403 to 0.513 ns
+       - 0.898 to 1.151 ns
+       - 0.578 to 0.737 ns
+       - 0.404 to 0.508 ns
 
 - ``core_rst_n`` may be asserted and released at any time. It is released
   inside the block through a two-stage synchronizer.

@@ -600,8 +600,10 @@ same load. With 80 ps of input slew and 0.02 pF of load the gate takes
 0.092 ns. Both rise by about 4.4 ns a picofarad of load, so gated registers
 stay 40 ps behind ungated ones at slow and 17 ps at fast, whatever the size
 of the leaf. At typical, 6 registers and 50 um of wire give a clock-pin slew
-of 0.11 ns behind either cell. The ring-down ECO adds at most one flop to a
-leaf, and takes leaves under six loads first.
+of 0.11 ns behind either cell. The ring-down ECO puts each new flop on a
+leaf of its kind (a copy of its clock gate, or a buf_1 leaf of its clock)
+that stays at five loads or fewer with it, in the row place nearest one of
+that leaf's pins, and locks it there while the new logic is legalized.
 
 Fast and slow corners track because every register path has the same cell
 at every level and, down to the tap, the same wire. What does not track is

@@ -1,16 +1,16 @@
 Hand-off views of both revisions
 ================================
 
-``make handoff`` and ``make eco-handoff`` on the routed databases of the
-closing run ``signoff_release11`` (flow commit 9d0fcf0 for the base,
-e3a6e0b for the ring-down ECO, in the first clone) write one extraction,
-then the timing model of each corner in a session of its own, the abstract
-and the netlist. The LEF and Liberty views are committed in
+Release 1.2. ``make handoff`` on the routed base of the closing run
+``signoff_release12`` (flow commit 18dd6a8), and ``make eco-handoff`` on the
+ring-down ECO made on it by the ECO scripts of commit e7eaded, write one
+extraction, then the timing model of each corner in a session of its own,
+the abstract and the netlist. The LEF and Liberty views are committed in
 ``handoff/base/`` and ``handoff/ring_down/``, and sign-off's ``rebuilt``
-check compares them with the ones ``make signoff`` writes. The second clone
-wrote byte-identical LEF, Liberty and netlist views. The GDS checksum
-covers the library and cell write dates, so it changes from one build to
-the next, while its records do not (``scripts/compare_builds.sh``).
+check compares them with the ones in the build. The GDS checksum covers the
+library and cell write dates, so it changes from one build to the next,
+while its records do not (``scripts/compare_builds.sh``). These views were
+written in one build folder; no second clone of release 1.2 was built.
 
 Base revision
 -------------
@@ -22,20 +22,20 @@ Base revision
      - bytes
      - SHA-256
    * - ``volume_assembler.gds``
-     - 69,924,282
-     - ``6ddb9447ee1e8d7231b507aa439776ea1f75246ea87cf7cff8b7b594d5017812``
+     - 70,037,640
+     - ``1fcf36564d51aff79a45f7a03a2fec75214384a3e644738d24b94ff334e74d54``
    * - ``volume_assembler.v``
-     - 15,024,175
-     - ``f7939fb0f4db8d6984fa3a62010c1ba9749e78fd61fff86e962f1d4b25eb70b0``
+     - 15,017,695
+     - ``c49d734320a47d6f1311534b8599e16c1252b77ceaa94585a3c2771f4a9c9e39``
    * - ``volume_assembler_slow.spef``
-     - 51,052,126
-     - ``4096c3f036b28f298166a3957e71b5b3b099e3230a4e7a3e397e3064d5d58693``
+     - 51,148,422
+     - ``f7e3c6422f52672bb7a4293d01f9d2dbed8bba7baa7ace6a82ae1eaedc8873a9``
    * - ``volume_assembler_typ.spef``
-     - 51,052,123
-     - ``15e699198ce63e57c8664f8309e2e89eebfd6797ef2de60f22c97b80586da4b9``
+     - 51,148,419
+     - ``fc67ff4f5681fefd7a56ebf169394e434deace7e6df303962db571466c2854d0``
    * - ``volume_assembler_fast.spef``
-     - 51,052,126
-     - ``58439a3cf6a8adf3ff5fbdda4dcc8ffa13cf313539ed66c251b3f891086084a9``
+     - 51,148,422
+     - ``07fa26a252378a16d9b5421653db6ed8c80069f481af33aad05e40bdcdaf5d66``
 
 Clock insertion delay at the clock pins, from the timing models (rising
 edge, ``min_clock_tree_path`` to ``max_clock_tree_path``, ns). Release 1.0
@@ -49,13 +49,13 @@ read 1.776 to 2.889 ns for ``core_clk`` at slow.
      - typical
      - fast
    * - ``core_clk``
-     - 1.264 to 1.965
-     - 0.810 to 1.280
-     - 0.557 to 0.893
+     - 1.259 to 1.958
+     - 0.806 to 1.280
+     - 0.555 to 0.894
    * - ``fabric_clk``
-     - 0.959 to 1.112
-     - 0.617 to 0.715
-     - 0.429 to 0.491
+     - 0.890 to 1.131
+     - 0.573 to 0.729
+     - 0.400 to 0.503
 
 Ring-down revision
 ------------------
@@ -67,20 +67,20 @@ Ring-down revision
      - bytes
      - SHA-256
    * - ``volume_assembler.gds``
-     - 70,237,442
-     - ``832e44dd8daa67dbcf97651ef339f9789a89ec3824a3a6da2da4399003422294``
+     - 70,477,704
+     - ``6ce623ca5dc856c43e3294d6235a4d50d6c36a20d83af334acb98682185a28a1``
    * - ``volume_assembler.v``
-     - 15,045,618
-     - ``18d24c7812ef1798cbc84d2b950d6d0755cf80a19925d2c473c995997faf96b6``
+     - 15,046,331
+     - ``aeb675ec3e90f9f8c3514507bdddba0ee012b1d92408223ea16edb95e896c5a5``
    * - ``volume_assembler_slow.spef``
-     - 51,358,218
-     - ``8ae749b337cf3eb7ccbdd068b9b5b2f0ad8ce0c84798151ffb209a4bc367d548``
+     - 51,599,480
+     - ``ab26921e5e13dd86bc42865b1e618ac0e0201e9f6fb03f7397d50524f5ebbc0d``
    * - ``volume_assembler_typ.spef``
-     - 51,358,215
-     - ``6e20eee695a6d8408b064882848f66033398ba9a5efc7a108ed4d24ec465812a``
+     - 51,599,477
+     - ``51ef6d8e9d3694da2b97533d63a705edce3aba4b95e0aa659d647e8a2989159a``
    * - ``volume_assembler_fast.spef``
-     - 51,358,218
-     - ``03e96626e99ba09dcade6623a35742ae34622f5e8c87812ae8e5b5aa15cbdca0``
+     - 51,599,480
+     - ``92614b774d467118259962d814c57cf47accaa8f4a4429e4bc529fec29807f8b``
 
 Clock insertion delay at the clock pins (rising edge, ns):
 
@@ -92,15 +92,15 @@ Clock insertion delay at the clock pins (rising edge, ns):
      - typical
      - fast
    * - ``core_clk``
-     - 1.264 to 1.965
-     - 0.811 to 1.280
-     - 0.557 to 0.893
+     - 1.262 to 1.960
+     - 0.808 to 1.281
+     - 0.556 to 0.894
    * - ``fabric_clk``
-     - 0.980 to 1.175
-     - 0.630 to 0.752
-     - 0.436 to 0.514
+     - 0.898 to 1.151
+     - 0.578 to 0.737
+     - 0.404 to 0.508
 
-The ring-down revision's latest ``fabric_clk`` sink is 63 ps later than the
-base's at slow: five of its new registers hang on the fabric clock's few
-ungated leaves, some of them on a leaf of another place in the register
-file.
+The ring-down revision's latest ``fabric_clk`` sink is 20 ps later than the
+base's at slow: five of its new registers hang on the fabric clock's
+ungated leaves, each within 10 um of a register of its leaf but up to
+79 um from the leaf's driver.

@@ -39,3 +39,5 @@ reset_race_release11,464b3e1,reset race,,,,,,,,,release 1.1 flow rebuilt; make r
 signoff_release12_start,d56f53d,clock tree,,,,,,,,,stopped: cts.tcl found no core reset mux behind the synchronizer; reset roots now found by net name (18dd6a8); see runs/signoff_release12.rst
 signoff_release12,18dd6a8,sign-off,0.459,,,0.049,0,0,847029,54.32,mended RTL laid out anew; --record then --release SIGNOFF PASS; reset-race pass (2802 trials); own targets fail (skew 0.619 ns; 10 SRAM leads; 1077 delay cells; utilization 54.32%); see runs/signoff_release12.rst
 signoff_release12_eco,18dd6a8,sign-off,0.456,,,0.048,0,0,851580,,ring-down ECO on signoff_release12; --release SIGNOFF FAIL: clocks (158.5 ps clock-pin slew on config_ring_down[2]) and frozen (lane registers renamed; table corrected and passes with --only frozen); see runs/signoff_release12.rst
+signoff_release12_eco_leaf5,818170a,ECO place,,,,,,,,,the eco_cone.py of e7eaded alone (on 818170a) takes leaves that stay at five loads or fewer; legalization spread four transfer bits up to 133 um from their leaf driver; 256 ps clock-pin slew at typical on the flow's extraction; not judged; see runs/signoff_release12.rst
+signoff_release12_eco2,e7eaded,sign-off,0.459,,,0.049,0,0,851492,54.38,ring-down ECO on signoff_release12 with leaf and row place chosen together; --record then --release SIGNOFF PASS on both revisions (make signoff-judge); clock-pin slew 142.1 ps (base pass-through leaf); eco-reset-race pass (2802 trials); own targets fail (17 misses); see runs/signoff_release12.rst

@@ -14,16 +14,16 @@ volume_assembler,synth_cells,37295
 volume_assembler,timed_endpoints,32473
 volume_assembler,wire_length_um,4.26483e+06
 volume_assembler_eco,bench_slice_cycles,262140
-volume_assembler_eco,cell_area_um2,851581
+volume_assembler_eco,cell_area_um2,851492
 volume_assembler_eco,core_area_um2,7.4938e+06
 volume_assembler_eco,die_area_um2,7.61598e+06
 volume_assembler_eco,excepted_endpoints,3102
 volume_assembler_eco,exceptions,18
-volume_assembler_eco,hold_slack_ns,0.047788
+volume_assembler_eco,hold_slack_ns,0.048986
 volume_assembler_eco,max_delays_ns,75
 volume_assembler_eco,period_ns,10
-volume_assembler_eco,power_mw,94.5368
-volume_assembler_eco,setup_slack_ns,0.456462
+volume_assembler_eco,power_mw,94.5261
+volume_assembler_eco,setup_slack_ns,0.458827
 volume_assembler_eco,synth_cells,37885
 volume_assembler_eco,timed_endpoints,32689
-volume_assembler_eco,wire_length_um,4.29524e+06
+volume_assembler_eco,wire_length_um,4.29976e+06

@@ -37,6 +37,13 @@ Post-route repair (``flow/logs/5_eco_report_2.log``)::
 Sign-off
 --------
 
+The first ring-down ECO on this base failed sign-off (below, First
+ring-down ECO). The ECO scripts were changed at e7eaded and the ECO made
+again on the same base; ``make signoff-judge SIGNOFF_FLAGS=--release`` at
+e7eaded then judged both revisions side by side, at seven jobs each, and
+``signoff run --record`` on the figure checks alone rewrote the ring-down
+rows of ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 
@@ -49,53 +56,80 @@ Sign-off
      - ``SIGNOFF PASS``
      - ``SIGNOFF PASS``, 31 passed
      - ``SIGNOFF PASS``
-     - ``SIGNOFF FAIL``: ``clocks``, ``frozen`` (30 passed)
+     - ``SIGNOFF PASS``, 32 passed
    * - setup slack, slow
      - +0.496 ns
      - +0.459 ns
      - +0.496 ns
-     - +0.456 ns
+     - +0.459 ns
    * - hold slack, worst
      - +0.048 ns
      - +0.049 ns
      - +0.048 ns
-     - +0.048 ns
+     - +0.049 ns
    * - cell area
      - 841,372 um2
      - 847,029 um2
      - 844,268 um2
-     - 851,580 um2
+     - 851,492 um2
    * - power
      - 94.54 mW
      - 94.74 mW
      - 94.24 mW
-     - 94.54 mW
+     - 94.53 mW
    * - wire length
      - 4.159 m
      - 4.265 m
      - 4.184 m
-     - 4.295 m
+     - 4.300 m
    * - synthesized cells
      - 37,298
      - 37,295
      - 37,462
      - 37,885
 
-The ring-down revision failed two checks:
+The ring-down ECO added 374 cells, moved 56, resized none and removed 152
+(sign-off's ``frozen`` figures), and rerouted 1,088 nets. Sign-off's worst
+clock-pin slew at typical is 142.08 ps on both revisions, at a pass-through
+register of the base. The base's
+verdict is that of the same judgement; its layout is the one of 18dd6a8.
+
+First ring-down ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO at 18dd6a8 failed two checks of ``signoff run --release``
+(``SIGNOFF FAIL``, 30 passed):
 
 - ``clocks``: clock-pin slew 158.54 ps at typical (at most 150) on
   ``u_register_file.config_ring_down[2]``, 12 of 6,304 clock pins over, in
-  both modes. The ECO placed that new capture flop 71 um from the copy of the
-  capture gate that clocks it (``u_cell_copy_2``, six loads); the re-leaf step
-  moves a new flop only to a nearer leaf with under six loads, and the copies
-  with room (three to four loads) stand 98 um or more away. Not mended in
-  this release; listed in ``tb/pending``.
+  both modes. Legalization had put that new capture flop 71 um from the copy
+  of the capture gate that clocks it (``u_cell_copy_2``), as its sixth load;
+  the other six pins over were those of the transfer gate copy that took
+  ``config_transfer[35]`` as its sixth load, 35 um out (151.7 ps).
 - ``frozen``: the clock tree gained 16 lane select registers
   (``u_plane_ring.lane_a[16..31]``) that the patched RTL synthesizes with a
   synchronous clear under new names, and two names of the table belonged to
   the release 1.1 transfer width. The table now lists the new names and the
-  transfer bits 34 to 38; ``signoff run --only frozen`` then passes (6 of 6).
-  The whole ring-down configuration was not run again after that change.
+  transfer bits 34 to 38.
+
+A second ECO with only the leaf order of ``flow/eco_cone.py`` changed
+(leaves that stay at five loads or fewer first, several new flops to a leaf
+allowed) put four transfer bits on ``u_config_transfer_gate.u_cell_copy_2``,
+a leaf of one register in the densest part of the register file.
+Legalization spread them up to 133 um from the gate copy, and the flow's
+extraction read 255.9 ps of clock-pin slew at typical there; it was not
+judged.
+
+``flow/eco_ring_down.tcl`` now chooses leaf and row place together before
+legalization: among the leaves of the flop's kind (copies of its clock gate,
+or buf_1 leaves of its clock within 150 um) that stay at five loads or fewer
+with it, the free row gap nearest one of the leaf's pins, or a place held
+only by base logic cells where that is 10 um nearer. The flop is locked
+there, and the logic cells under it are left free for legalization. Every
+new flop that reuses no spare then stood within 34 um of a pin of its leaf
+(most within 10 um), legalization moved 59 base cells by at most 16 um, and
+the flow's extraction read at most 135.2 ps on the ECO's leaves; the worst
+clock pin of the block stays the base's pass-through leaf at 142.1 ps.
 
 Own checks
 ----------
@@ -108,7 +142,7 @@ Own checks
      - ring-down
    * - ``check-floorplan``, ``check-eco-frozen``
      - pass (utilization 52.88% placed)
-     - pass, 153 moved, 0 resized, 165 removed of 48,817 (0.65%)
+     - pass, 59 moved, 0 resized, 168 removed of 48,817 (0.47%)
    * - ``scan-sim``
      - pass, 8 chains
      - pass, 8 chains
@@ -120,9 +154,10 @@ Own checks
      - pass, 1,401 configuration and 1,401 status trials
    * - ``targets``
      - fail: 15 misses (below)
-     - fail: 16 misses, utilization 54.38%, core_clk skew 0.619 ns, fabric_clk
-       skew 0.352 ns, 1,159 delay cells, clock-pin slew 0.159 ns (core_clk) and
-       0.152 ns (fabric_clk) at typical
+     - fail: 17 misses, utilization 54.38%, core_clk skew 0.618 ns, 10 SRAM
+       leads, fabric_clk skew 0.337 ns, 2 padding chains, 1,159 delay cells,
+       clock-pin slew 0.142 ns (core_clk) and 0.135 ns (fabric_clk, at the
+       target) at typical
 
 Own targets of the base (``make targets``)::
 
@@ -136,5 +171,9 @@ Own targets of the base (``make targets``)::
     Power: 94.744 mW, clock 12.622 mW
     check_figures: meets the area, power and slack targets
 
-Not run on this layout: the kit's extra DRC decks (2 h 49 min each on one
-core in release 1.1), and a second clean clone for the build comparison.
+Own checks of both revisions ran in the same ``make signoff-judge`` at
+e7eaded, after the two verdicts.
+
+Not run on this layout: a second clean clone for the build comparison.
+The kit's extra DRC decks (2 h 49 min each on one core in release 1.1) are
+in the next section where they ended before this record was written.

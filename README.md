@@ -24,11 +24,11 @@ and the first layout, of a041d91, is `runs/routed_first.png`).
 |---|---|---|---|
 | 1.0 | 431ad84 | first hand-off of both revisions | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release.rst`) |
 | 1.1 | 0edf4e9 (flow inputs of 48f6fec; records in the commits after it) | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 0edf4e9: `SIGNOFF PASS` on both configurations (`runs/signoff_release11.rst`, Clean release run) |
-| 1.2, under way | flow inputs of 18dd6a8 | restart flag, registered reset assertions of the transfer logic, both revisions laid out anew | base: `SIGNOFF PASS` with the release bars; ring-down: not signed off (`runs/signoff_release12.rst`) |
+| 1.2 | e7eaded (base laid out from the flow inputs of 18dd6a8; ring-down ECO by the scripts of e7eaded; records in the commits after it) | restart flag, registered reset assertions of the transfer logic, both revisions laid out anew | `make signoff-judge SIGNOFF_FLAGS=--release` at e7eaded: `SIGNOFF PASS` on both configurations (`runs/signoff_release12.rst`) |
 
 The repository holds no tags, so a release is named by its commit.
 
-## Release 1.2, under way
+## Release 1.2
 
 Two defects in the configuration and status path needed RTL changes, on
 both revisions (`runs/reset_race.rst`):
@@ -48,29 +48,31 @@ both revisions (`runs/reset_race.rst`):
   slow-corner cell delays; the release 1.1 netlists fail them in both
   directions.
 
-The base was laid out anew from the mended RTL (flow commit 18dd6a8) and the
-ring-down ECO made on it, with the hand-off views of both rebuilt and
-committed. No ECO or metal-change script was tied to the release 1.1 layout:
-the post-route repair and the ring-down ECO are the same scripts on the new
-layout. The ring-down patch of release 1.1, made for the unmended RTL, is kept
-as `eco/release11/ring_down.patch`, outside the build and CI; it applies at
-464b3e1.
+The base was laid out anew from the mended RTL (flow commit 18dd6a8) in an
+empty build folder, and the ring-down ECO made on it, with the hand-off
+views of both rebuilt and committed. No ECO or metal-change script was tied
+to the release 1.1 layout: the post-route repair and the ring-down ECO are
+the same scripts on the new layout. The ring-down patch of release 1.1,
+made for the unmended RTL, is kept as `eco/release11/ring_down.patch`,
+outside the build and CI; it applies at 464b3e1.
+
+The first ring-down ECO on the new base failed sign-off's clock-pin slew
+(158.5 ps at typical against 150), because legalization pushed a new
+capture flop 71 um away from its leaf in the dense register file. The ECO
+now chooses each new flop's leaf and row place together, on a leaf of its
+kind that stays at five loads or fewer, and locks the flop there through
+legalization (e7eaded; `runs/signoff_release12.rst`).
 
 | revision | `signoff run --release` | own checks |
 |---|---|---|
 | base (`signoff/volume_assembler.toml`) | `SIGNOFF PASS`, 31 checks passed | `check-floorplan`, `scan-sim`, `xcheck`, `reset-race` pass; `targets` fails on the own clock, delay-cell and utilization targets below |
-| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF FAIL`, 30 checks passed, `clocks` and `frozen` failed; `frozen` passes alone after the table's correction | `check-eco-frozen` (153 moved, 0 resized, 0.65% of instances), `eco-scan-sim`, `eco-xcheck`, `eco-reset-race` pass; `eco-targets` fails on the same targets and on clock-pin slew |
+| ring-down (`signoff/volume_assembler_eco.toml`) | `SIGNOFF PASS`, 32 checks passed | `check-eco-frozen` (59 moved, 0 resized, 0.47% of instances), `eco-scan-sim`, `eco-xcheck`, `eco-reset-race` pass; `eco-targets` fails on the same targets |
 
-The ring-down revision is not signed off. Its ECO put a new capture flop of
-the radius (`u_register_file.config_ring_down[2]`) 71 um from the copy of
-the capture gate that clocks it, on a leaf of six loads, and twelve
-clock pins slew up to 158.5 ps at typical against 150. The ECO's re-leaf
-step moves a new flop only to a nearer leaf with under six loads, and none
-was nearer. The first frozen-table run also named the lane select registers
-that the radius clears, which the patched RTL now synthesizes with a
-synchronous clear under new names, and two transfer bits that the narrower transfer no longer has;
-the table now lists them (`signoff/volume_assembler_eco.toml`), and that
-correction has been judged only by `signoff run --only frozen`.
+Both verdicts and all own checks come from one `make signoff-judge
+SIGNOFF_FLAGS=--release` at e7eaded. Since `targets` and `eco-targets` fail,
+it exits with an error after both verdicts; both rows stand open in
+`tb/pending`. Release 1.2 was not rebuilt in a second clean clone, so its
+repeatability rests on that of release 1.1's flow (`runs/repeatable.rst`).
 
 ## Release 1.1
 
@@ -113,8 +115,8 @@ checkout:
 ## Targets and results
 
 Figures are from the closing run `signoff_release12` of the base revision
-(flow commit 18dd6a8, judged with `signoff run --release` at the commit that
-records it) unless a row says otherwise; all runs are in `runs/runs.csv`.
+(flow commit 18dd6a8, judged with `signoff run --release` in `make
+signoff-judge` at e7eaded) unless a row says otherwise; all runs are in `runs/runs.csv`.
 Own targets are measured by `make targets` on the routed block with the
 flow's extraction at slow.
 
@@ -142,7 +144,9 @@ flow's extraction at slow.
 | core_clk insertion delay (own) | 2.5 ns | 2.020 ns | `signoff_release12` |
 | padding and delay cells (own) | no padding chains; about 300 delay cells | **2 chains of 2 cells; 1,077 delay cells** | `signoff_release12` |
 
-The ring-down revision's figures are in `runs/signoff_release12.rst`.
+The ring-down revision's figures are in `runs/signoff_release12.rst`
+(setup +0.459 ns, hold +0.049 ns, clock-pin slew 142.1 ps, cell area
+851,492 um2, 94.53 mW, routed utilization 54.38%).
 
 ## Status
 
@@ -171,8 +175,10 @@ Closed:
   the extraction shows with a pin off its route; the build stops if one is
   left (`flow/spef_islands.py`).
 - The ring-down ECO on the new tree: gate copies count as their gate, each
-  new flop joins a leaf under six loads and stands among its registers, and
-  the frozen table names no cell of the tree (`runs/signoff_release11.rst`).
+  new flop takes the row place nearest a leaf of its kind that stays at five
+  loads or fewer and is locked there through legalization, and the frozen
+  table names no cell of the tree (`runs/signoff_release11.rst`,
+  `runs/signoff_release12.rst`).
 - Hand-off views of both revisions, committed in `handoff/base/` and
   `handoff/ring_down/` and compared with the rebuilt ones by sign-off's
   `rebuilt` check (`runs/handoff.rst`).
@@ -188,8 +194,6 @@ Closed:
 
 Open:
 
-- The ring-down revision of release 1.2: sign-off fails on clock-pin slew
-  at one capture-gate copy (above, Release 1.2), listed in `tb/pending`.
 - The own targets in bold above, listed in `tb/pending` under `targets` and
   `eco-targets`. They were missed after three tree plans and
   two leaf fixes. A gate pin leads its own registers by the leaf stage (0.1

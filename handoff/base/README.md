@@ -3,5 +3,5 @@ routed database of the closing run `signoff_release12` (flow commit 18dd6a8): th
 abstract (`volume_assembler.lef`) and the timing model at each corner
 (`volume_assembler_slow.lib`, `_typ.lib`, `_fast.lib`, each written in a
 session of its own). The GDS, netlist and SPEF that the same command writes
-into `build/handoff/` are rebuilt, not committed; their sizes and checksums in `runs/handoff.rst` are those of release 1.1. The SDC of each mode is `constraints/func.sdc`
+into `build/handoff/` are rebuilt, not committed; their sizes and checksums are in `runs/handoff.rst`. The SDC of each mode is `constraints/func.sdc`
 and `constraints/shift.sdc`.
