@@ -41,3 +41,4 @@ signoff_release12,18dd6a8,sign-off,0.459,,,0.049,0,0,847029,54.32,mended RTL lai
 signoff_release12_eco,18dd6a8,sign-off,0.456,,,0.048,0,0,851580,,ring-down ECO on signoff_release12; --release SIGNOFF FAIL: clocks (158.5 ps clock-pin slew on config_ring_down[2]) and frozen (lane registers renamed; table corrected and passes with --only frozen); see runs/signoff_release12.rst
 signoff_release12_eco_leaf5,818170a,ECO place,,,,,,,,,the eco_cone.py of e7eaded alone (on 818170a) takes leaves that stay at five loads or fewer; legalization spread four transfer bits up to 133 um from their leaf driver; 256 ps clock-pin slew at typical on the flow's extraction; not judged; see runs/signoff_release12.rst
 signoff_release12_eco2,e7eaded,sign-off,0.459,,,0.049,0,0,851492,54.38,ring-down ECO on signoff_release12 with leaf and row place chosen together; --record then --release SIGNOFF PASS on both revisions (make signoff-judge); clock-pin slew 142.1 ps (base pass-through leaf); eco-reset-race pass (2802 trials); own targets fail (17 misses); see runs/signoff_release12.rst
+extra_drc_release12,e7eaded,extra DRC,,,,,,0,,,signoff run --only drc -j 1 with extra_rules = true on the release 1.2 base GDS: maximal rule set 0 errors in 18416 s; main decks and verdict of that run not awaited; the ring-down run was still in the maximal deck after 2 h 55 min and has no result

@@ -175,5 +175,20 @@ Own checks of both revisions ran in the same ``make signoff-judge`` at
 e7eaded, after the two verdicts.
 
 Not run on this layout: a second clean clone for the build comparison.
-The kit's extra DRC decks (2 h 49 min each on one core in release 1.1) are
-in the next section where they ended before this record was written.
+
+Extra DRC decks
+---------------
+
+The kit's extra-rule decks were started on each revision's GDS of this
+record beside the other work, as in release 1.1: ``signoff run X --only drc
+-j 1`` with a scratch copy of each configuration that sets ``extra_rules =
+true``, each with its own ``--out``.
+
+- Base GDS: the maximal rule set reported "Number of DRC errors for maximum
+  rule set: 0" after 18,416 s on one core (8,711 s in release 1.1);
+  its report holds no marker. The main decks that follow
+  in the same run had not ended when this record was written, and the
+  signoff verdict of that run was not awaited; the same main decks pass in
+  the judgement above.
+- Ring-down GDS: still in the maximal rule set after 2 h 55 min when this
+  record was written. The session's end stops it, so it has no result.
