@@ -78,8 +78,9 @@ Clocks and resets
        - 0.578 to 0.737 ns
        - 0.404 to 0.508 ns
 
-- ``core_rst_n`` may be asserted and released at any time. It is released
-  inside the block through a two-stage synchronizer.
+- At power-up, both resets stay low until each clock has had a rising edge.
+- After power-up, ``core_rst_n`` may be asserted and released at any time.
+  It is released inside the block through a two-stage synchronizer.
 - ``fabric_rst_n`` must be released synchronously to ``fabric_clk``, as
   AHB-Lite requires. The block times its recovery and removal against the
   same 6.7 ns budget as the bus. It may be asserted at any time and must
