@@ -174,7 +174,57 @@ Own targets of the base (``make targets``)::
 Own checks of both revisions ran in the same ``make signoff-judge`` at
 e7eaded, after the two verdicts.
 
-Not run on this layout: a second clean clone for the build comparison.
+Clean release run
+-----------------
+
+A clean clone of 9a7f661 (flow and ECO inputs of e7eaded; the commits
+after it change records and documents only), at another path with an
+empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release`` from start
+to end in 202 minutes at seven threads, beside the kit's extra DRC decks
+(four cores) and a CI run (four threads). Both judgements::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler: 30 passed; not applicable: lock, frozen, levels, faults
+    figures: ... cell_area_um2=8.4703e+05 ... power_mw=94.744 period_ns=10 setup_slack_ns=0.45941 hold_slack_ns=0.048798 ...
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 423 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS volume_assembler_eco: 31 passed; not applicable: lock, levels, faults
+    figures: ... cell_area_um2=8.5149e+05 ... power_mw=94.526 period_ns=10 setup_slack_ns=0.45883 hold_slack_ns=0.048986 ...
+
+``lock`` was not applicable, since the clone has no locked copy beside it.
+Every figure of both ``report.json`` files equals that of the judgement
+above except ``rtl_simulation_s``, the bench's run time. The own checks gave
+the results of the table above: ``check-floorplan``, ``scan-sim``,
+``xcheck``, ``reset-race`` (2,802 trials), ``check-eco-frozen`` (59 moved,
+0 resized, 168 removed of 48,817), ``eco-scan-sim``, ``eco-xcheck`` and
+``eco-reset-race`` pass; ``targets`` (15 misses) and ``eco-targets`` (17)
+fail as listed in ``tb/pending``, so the command ended with an error after
+both verdicts.
+
+``scripts/compare_builds.sh`` then held the clone's build folder against
+the build folder of this record (base stages from the flow inputs of
+18dd6a8, ring-down ECO by the scripts of e7eaded)::
+
+    output                     first            second           verdict
+    flow/1_synth.v             e0717bde7cf16f4b e0717bde7cf16f4b same
+    flow/3_place.odb           08935ccb4616c462 08935ccb4616c462 same
+    flow/4_cts.odb             4fe3fbb4e8120d14 4fe3fbb4e8120d14 same
+    flow/5_2_route.odb         f11d99498f79add5 f11d99498f79add5 same
+    flow/6_final.odb           66690511cac8270c 66690511cac8270c same
+    flow/6_final.gds           6ce8480fa4428831 6ce8480fa4428831 same
+    flow_eco/eco_patch.tcl     95279356fd9ba3fc 95279356fd9ba3fc same
+    flow_eco/6_final.odb       7fd0815716842500 7fd0815716842500 same
+    flow_eco/6_final.gds       b8331483d8325446 b8331483d8325446 same
+    ...
+    compare_builds: PASS, every stage output is the same
+
+All 20 stage outputs compared are the same (the excerpt leaves out 11 rows
+that read the same). The clone's hand-off views (LEF and the slow, typical
+and fast Liberty of both revisions) are byte for byte the committed files
+in ``handoff/``.
 
 Extra DRC decks
 ---------------

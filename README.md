@@ -24,7 +24,7 @@ and the first layout, of a041d91, is `runs/routed_first.png`).
 |---|---|---|---|
 | 1.0 | 431ad84 | first hand-off of both revisions | `signoff run --release` on both configurations, `SIGNOFF PASS` (`runs/signoff_release.rst`) |
 | 1.1 | 0edf4e9 (flow inputs of 48f6fec; records in the commits after it) | repeatable rebuild, clock tree planned from the floorplan, hand-off views checked by sign-off | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 0edf4e9: `SIGNOFF PASS` on both configurations (`runs/signoff_release11.rst`, Clean release run) |
-| 1.2 | e7eaded (base laid out from the flow inputs of 18dd6a8; ring-down ECO by the scripts of e7eaded; records in the commits after it) | restart flag, registered reset assertions of the transfer logic, both revisions laid out anew | `make signoff-judge SIGNOFF_FLAGS=--release` at e7eaded: `SIGNOFF PASS` on both configurations (`runs/signoff_release12.rst`) |
+| 1.2 | e7eaded (base laid out from the flow inputs of 18dd6a8; ring-down ECO by the scripts of e7eaded; records and documents in the commits after it) | restart flag, registered reset assertions of the transfer logic, both revisions laid out anew | `make signoff-judge SIGNOFF_FLAGS=--release` at e7eaded: `SIGNOFF PASS` on both configurations; again from a clean clone of 9a7f661 with identical stage outputs (`runs/signoff_release12.rst`) |
 
 The repository holds no tags, so a release is named by its commit.
 
@@ -71,8 +71,15 @@ legalization (e7eaded; `runs/signoff_release12.rst`).
 Both verdicts and all own checks come from one `make signoff-judge
 SIGNOFF_FLAGS=--release` at e7eaded. Since `targets` and `eco-targets` fail,
 it exits with an error after both verdicts; both rows stand open in
-`tb/pending`. Release 1.2 was not rebuilt in a second clean clone, so its
-repeatability rests on that of release 1.1's flow (`runs/repeatable.rst`).
+`tb/pending`.
+
+A clean clone of 9a7f661 (flow and ECO inputs of e7eaded), with an empty
+build folder, ran `make signoff SIGNOFF_FLAGS=--release` from start to end
+in 202 minutes at seven threads beside other work: `SIGNOFF PASS` on both
+revisions with the same figures, and `scripts/compare_builds.sh` found all
+20 stage outputs of both revisions the same as those of the closing build;
+its hand-off views equal the committed ones (`runs/signoff_release12.rst`,
+Clean release run).
 
 ## Release 1.1
 
