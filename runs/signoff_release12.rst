@@ -229,16 +229,20 @@ in ``handoff/``.
 Extra DRC decks
 ---------------
 
-The kit's extra-rule decks were started on each revision's GDS of this
-record beside the other work, as in release 1.1: ``signoff run X --only drc
--j 1`` with a scratch copy of each configuration that sets ``extra_rules =
-true``, each with its own ``--out``.
+The kit's extra-rule decks were run on each revision's GDS of this record
+beside the other work, as in release 1.1: ``signoff run X --only drc`` with
+a scratch copy of each configuration that sets ``extra_rules = true``, each
+with its own ``--out``. With ``-j 1`` the maximal rule set runs as one
+process; with ``-j 4`` signoff splits it into six parts that run side by
+side.
 
-- Base GDS: the maximal rule set reported "Number of DRC errors for maximum
-  rule set: 0" after 18,416 s on one core (8,711 s in release 1.1);
-  its report holds no marker. The main decks that follow
-  in the same run had not ended when this record was written, and the
-  signoff verdict of that run was not awaited; the same main decks pass in
-  the judgement above.
-- Ring-down GDS: still in the maximal rule set after 2 h 55 min when this
-  record was written. The session's end stops it, so it has no result.
+- Ring-down GDS, ``-j 4``: ``PASS drc 3 of 3 items passed, 7776 s``; each
+  of the six parts reported "Number of DRC errors for maximum rule set: 0".
+  An earlier ``-j 1`` run was stopped by the end of a session, still in the
+  maximal rule set after 2 h 55 min.
+- Base GDS, ``-j 1``: the maximal rule set reported 0 errors after
+  18,416 s; the rest of that run was stopped by the end of a session.
+  Again with ``-j 4``: the main decks and five of the six parts of the
+  maximal rule set had ended with no marker in their reports when this record was written
+  (the longest part after 7,826 s); the sixth part and the verdict of that
+  run were not awaited.
