@@ -44,4 +44,4 @@ signoff_release12_eco2,e7eaded,sign-off,0.459,,,0.049,0,0,851492,54.38,ring-down
 extra_drc_release12,e7eaded,extra DRC,,,,,,0,,,signoff run --only drc -j 1 with extra_rules = true on the release 1.2 base GDS: maximal rule set 0 errors in 18416 s; main decks and verdict of that run not awaited; the ring-down run was still in the maximal deck after 2 h 55 min and has no result
 clean_release12,9a7f661,sign-off,0.459,,,0.049,0,0,847029,54.32,clean clone; make signoff SIGNOFF_FLAGS=--release in 202 min at 7 threads beside other work: SIGNOFF PASS on both revisions (ring-down setup 0.459 hold 0.049 851492 um2); report figures equal to signoff_release12 and signoff_release12_eco2; compare_builds PASS on 20 of 20 stage outputs; hand-off views equal the committed ones; see runs/signoff_release12.rst
 extra_drc_release12_eco,9a7f661,extra DRC,,,,,,0,,,signoff run --only drc -j 4 with extra_rules = true on the release 1.2 ring-down GDS: PASS drc 3 of 3 in 7776 s; maximal rule set 0 errors in each of six parts; see runs/signoff_release12.rst
-extra_drc_release12_base,9a7f661,extra DRC,,,,,,,,,the same on the release 1.2 base GDS: main decks and five of six maximal-rule parts without a marker; the sixth part and the verdict not awaited; see runs/signoff_release12.rst
+extra_drc_release12_base,9a7f661,extra DRC,,,,,,0,,,the same on the release 1.2 base GDS: PASS drc 3 of 3 in 9858 s; maximal rule set 0 errors in each of six parts; see runs/signoff_release12.rst

@@ -240,9 +240,7 @@ side.
   of the six parts reported "Number of DRC errors for maximum rule set: 0".
   An earlier ``-j 1`` run was stopped by the end of a session, still in the
   maximal rule set after 2 h 55 min.
-- Base GDS, ``-j 1``: the maximal rule set reported 0 errors after
-  18,416 s; the rest of that run was stopped by the end of a session.
-  Again with ``-j 4``: the main decks and five of the six parts of the
-  maximal rule set had ended with no marker in their reports when this record was written
-  (the longest part after 7,826 s); the sixth part and the verdict of that
-  run were not awaited.
+- Base GDS, ``-j 4``: ``PASS drc 3 of 3 items passed, 9858 s``; each of
+  the six parts reported "Number of DRC errors for maximum rule set: 0".
+  An earlier ``-j 1`` run had reported 0 errors in the maximal rule set
+  after 18,416 s and was then stopped by the end of a session.

@@ -141,7 +141,7 @@ flow's extraction at slow.
 | reset assertion against the transfer loads (own) | far side holds a complete snapshot or the reset values | pass, 2,802 trials in 5 ps steps (`make reset-race`) | `signoff_release12` |
 | static IR drop, power | 3% per rail; own: power below release 1.0's 99.33 mW | 0.09%; 94.74 mW, of it clock 12.62 mW | `signoff_release12` |
 | routing, antennas, LVS, DRC (main decks) | clean | pass | `signoff_release12` |
-| DRC, the kit's extra decks | clean | ring-down: `drc` pass with the extra rules; base: main decks and five of six maximal-rule parts without a marker, the last part and the verdict not awaited; both passed on release 1.1 GDS | `extra_drc_release12_eco`, `extra_drc_release12_base` (`runs/signoff_release12.rst`, Extra DRC decks) |
+| DRC, the kit's extra decks | clean | `drc` with the extra rules passes on both revisions (base 9,858 s, ring-down 7,776 s at four cores) | `extra_drc_release12_eco`, `extra_drc_release12_base` (`runs/signoff_release12.rst`, Extra DRC decks) |
 | coverage, mutants | 90%; 26 of 30 all and 14 of 20 control | 99.5% lines, 99.0% branches; 28 of 30, 15 of 20 (`runs/mutants.rst`) | `signoff_release12` |
 | cell area | own: below release 1.0's 869,453 um2 | 847,029 um2 | `signoff_release12` |
 | utilization | 52%, which fixes the outline; own window 52% +/- 2 | **54.32% routed** | `signoff_release12` |
@@ -212,10 +212,6 @@ Open:
   the delay cells. The gate copies (1,344 clock gates of both clocks in
   the release 1.2 base) keep utilization 0.32 points above the window.
 - Sign-off does not check metal density, since the block has no metal fill.
-- The kit's extra DRC decks on the release 1.2 base GDS: one of the six
-  parts of the maximal rule set and the verdict of that run were not
-  awaited (`runs/signoff_release12.rst`, Extra DRC decks). The release bar
-  leaves the extra decks out above 10,000 cells.
 
 ## Building and testing
 
