@@ -121,8 +121,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb
 # ring-down revision as an ECO on it, with their hand-off views, then judged. The project's own checks
 # run even after a failed judgement, and a missing one fails.
 # SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_CHECKS := check-floorplan scan-sim xcheck reset-race targets
-ECO_CHECKS := check-eco-frozen eco-scan-sim eco-xcheck eco-reset-race eco-targets
+SIGNOFF_CHECKS := check-floorplan scan-sim xcheck drift-lags reset-race targets
+ECO_CHECKS := check-eco-frozen eco-scan-sim eco-xcheck eco-drift-lags eco-reset-race eco-targets
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -187,13 +187,18 @@ CHECKS_DIR := $(CURDIR)/build/checks
 CHECKS_DB = $(or $(FLOW_DB),$(firstword $(wildcard $(addprefix $(FLOW_DIR)/,6_final.odb 5_2_route.odb 4_cts.odb 3_place.odb))))
 CHECKS_OPENROAD := openroad -threads 4 -no_init -exit
 
-.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest reset-race targets targets-selftest
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest drift-lags reset-race targets targets-selftest
 
 scan-sim:
 	scripts/scan_sim.sh "$(CHECKS_DB)" $(CHECKS_DIR)/scan_sim
 
 xcheck:
 	scripts/xcheck.sh . $(CHECKS_DIR)/xcheck
+
+# Every lag from -16 to +16 as the peak of a frame pair, read back in DRIFT.
+# Sign-off's faults check plants tests/faults/pick_taps.patch and sees it fail.
+drift-lags:
+	scripts/drift_lags.sh . $(CHECKS_DIR)/drift_lags
 
 # Each reset asserted across the loads of both transfer registers, on the
 # routed netlist with its delays at slow (the finish stage adds only fill).
@@ -396,13 +401,16 @@ eco-handoff: $(ECO_DIR)/6_final.slow.spef $(ECO_DIR)/6_final.gds
 	ls -l $(ECO_HANDOFF_DIR)
 
 # The project's own checks on the ring-down revision
-.PHONY: eco-scan-sim eco-xcheck eco-reset-race eco-targets
+.PHONY: eco-scan-sim eco-xcheck eco-drift-lags eco-reset-race eco-targets
 
 eco-scan-sim:
 	scripts/scan_sim.sh $(ECO_DIR)/6_final.odb $(CHECKS_DIR)/eco_scan_sim
 
 eco-xcheck:
 	scripts/xcheck.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_xcheck 56410101
+
+eco-drift-lags:
+	scripts/drift_lags.sh $(dir $(ECO_RTL_DIR)) $(CHECKS_DIR)/eco_drift_lags
 
 eco-reset-race: $(ECO_DIR)/6_final.slow.spef
 	scripts/reset_race.sh $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.slow.spef $(CHECKS_DIR)/eco_reset_race

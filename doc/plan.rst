@@ -199,6 +199,17 @@ within ``ceil(8448 / LANES) + 400`` cycles of the last beat of the pair's
 newer frame, when that frame completes a pair that is free to render and the
 output is not stalled.
 
+Lag sweep: ``make drift-lags`` runs ``tests/drift_lags_tb.sv`` on the RTL.
+With rendering off it sends frame A of ``tests/cases`` 34 times, turned so
+that the 33 consecutive pairs have every lag from -16 to +16 as their peak,
++16 and -16 first, and reads ``DRIFT`` after each estimate. The expected
+count, lag and offset of each pair are in ``tests/drift_lags.svh``, which
+``model/make_drift_cases.py`` writes from the reference model; the
+generator stops if a pair's peak is not its turn or is tied. The peak pick
+meets the lags in an order set by ``LANES``, so this is the check that
+every accumulator is read under its own lag. ``make eco-drift-lags`` runs
+the sweep on the ring-down revision's RTL.
+
 Slice sequencing
 ----------------
 

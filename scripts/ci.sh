@@ -24,8 +24,10 @@ step() {
 }
 
 step model python3 model/test_model.py
-step function signoff run signoff/volume_assembler.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_function
+step function signoff run signoff/volume_assembler.toml --only lock,design,bench,coverage,mutants,faults -j 4 --out build/signoff_function
+step drift-lags make --no-print-directory drift-lags
 step eco-rtl make --no-print-directory eco-rtl
+step eco-drift-lags make --no-print-directory eco-drift-lags
 step eco-function signoff run signoff/volume_assembler_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_eco_function
 step flow bash scripts/ci_flow.sh
 

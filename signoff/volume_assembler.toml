@@ -59,6 +59,15 @@ built = "build/handoff/*.lef"
 committed = "handoff/base/*.lib"
 built = "build/handoff/*.lib"
 
+# The peak pick's lag sweep (make drift-lags) against a pick that reads 11
+# accumulators before each ring turn in place of gcd(LANES, 33) = 3, which
+# never meets lags +7 to +16. The bench of design.json has no pair whose peak
+# lies there, so only the sweep shows it.
+[[fault]]
+patch = "tests/faults/pick_taps.patch"
+command = "make --no-print-directory drift-lags"
+says = "pair 1, lag 16: DRIFT reads"
+
 [decks]
 # The kit's extra-rule decks took 2 h 24 min on this 7.5 mm2 die and
 # reported no marker on the first routed layout (runs/signoff_first.rst); a

@@ -195,9 +195,15 @@ Closed:
   (`scripts/compare_builds.sh`), and `make targets`, which measures the
   clock, cell and power targets of release 1.1 on the routed block, and
   `make reset-race`, which sweeps each reset's assertion across the
-  transfer loads on the routed netlist. Each has a ring-down counterpart
-  where it applies (`eco-scan-sim`, `eco-xcheck`, `eco-reset-race`,
-  `eco-targets`, `check-eco-frozen`).
+  transfer loads on the routed netlist, and `make drift-lags`, which gives
+  each of the 33 lags from -16 to +16 the peak of a frame pair and reads
+  the estimate back in `DRIFT` (`doc/plan.rst`, Drift estimator). Each has
+  a ring-down counterpart where it applies (`eco-scan-sim`, `eco-xcheck`,
+  `eco-drift-lags`, `eco-reset-race`, `eco-targets`, `check-eco-frozen`).
+  Sign-off's `faults` check plants `tests/faults/pick_taps.patch`, a peak
+  pick that never meets lags +7 to +16 and that passes the twelve runs of
+  the locked bench, and sees `make drift-lags` fail on it
+  (`runs/mutants.rst`, Lag sweep).
 
 Open:
 
@@ -222,7 +228,7 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both revisions, and the flow through placement with `signoff --early` and the floorplan check |
+| `make ci` | the CI test command: model self-test, `signoff run --only lock,design,bench,coverage,mutants` on both revisions (with `faults` on the base), the lag sweep on both revisions, and the flow through placement with `signoff --early` and the floorplan check |
 | `make flow` | synthesis, floorplan, scan, power grid and placement into `build/flow/` |
 | `make gds` | every stage on to the routed database and GDS, with two post-route repair rounds (`ECO_ROUNDS=1` for one) |
 | `make signoff` | both revisions from a clean checkout: the base to GDS, the ring-down ECO on it, the hand-off views of both, both sign-off runs and the project's own checks on each (`SIGNOFF_FLAGS=--release` for the release bars) |
@@ -233,6 +239,8 @@ NumPy, with the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make reset-race`, `make eco-reset-race` | each reset's assertion swept across the transfer loads on a routed netlist with its slow-corner cell delays (`RACE_START_PS`, `RACE_END_PS`, `RACE_STEP_PS`, `RACE_JOBS`) |
 | `scripts/compare_builds.sh A B` | compares two build folders of one commit stage by stage and names the first object that differs |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` from the reference model |
+| `make drift-lags`, `make eco-drift-lags` | the lag sweep `tests/drift_lags_tb.sv` on the RTL of either revision, with Icarus Verilog and the kit's cell and SRAM models |
+| `python3 model/make_drift_cases.py` | regenerates `tests/drift_lags.svh`, the sweep's expected `DRIFT` values, from the reference model |
 
 Every stage runs at seven threads (`THREADS` in the Makefile), so that a
 rebuild repeats and two builds fit side by side on a 15-core machine.
