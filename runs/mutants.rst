@@ -217,3 +217,29 @@ two that are new, listed and not mended, since the benches are locked:
 - ``applied_pitch != 16'd0`` stuck at 1 in the ``empty_pair`` condition
   (ring-down only). The ring-down bench has no empty pair while rendering
   is off; the base bench kills this mutant.
+
+Lag sweep
+---------
+
+A change outside the draw, in ``drift_estimator.sv`` line 26: the first
+test of ``PICK_TAPS`` turned from ``LANES % 11 == 0`` to ``LANES % 11 !=
+0``, so that the peak pick reads 11 accumulator slots before each ring turn
+in place of gcd(6, 33) = 3. The ring stands at 0 when the pick starts, and
+the pick then meets lags -16 to +6 only. Every pair of the locked benches
+peaks at -5, -1, 0 or +5, so on a copy with this change (the patch
+``tests/faults/pick_taps.patch``) ``signoff run --only design,bench``
+passed: 16 of 16 items on the base bench's twelve runs and 13 of 13 on the
+ring-down bench (sources of f3c331c).
+
+``make drift-lags`` (``tests/drift_lags_tb.sv``, ``doc/plan.rst``, Drift
+estimator) gives each of the 33 lags the peak of one frame pair. On the
+same copy it fails at the first pair, whose lag +16 reads as +5, and at
+every later pair through the offset that carries on (33 errors in 69
+checks). On the RTL of f3c331c it passes 69 checks in 280,655 core cycles,
+66 s under Icarus Verilog, and ``make eco-drift-lags`` passes on the
+ring-down RTL. Sign-off's ``faults`` check plants the patch and needs the
+sweep to fail with ``pair 1, lag 16: DRIFT reads``: ``signoff run --only
+faults`` passed, 1 of 1 item, in 101 s.
+
+The sweep is an own check, outside ``design.json`` and sign-off's
+``mutants`` check, so the mutant counts above do not include it.
